@@ -1,0 +1,82 @@
+kind = "block"
+kit = "asap7"
+cells = 104000
+
+[timing]
+max_delay_ns = 0.938
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 0.938
+uncertainty_ns = [0.010, 0.028]
+
+[[timing.clock]]
+name = "apb_pclk"
+modes = ["func"]
+period_ns = 5.0
+uncertainty_ns = [0.010, 0.028]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.028]
+
+[[timing.port]]
+name = "sc_*"
+modes = ["func"]
+input_ns = [0.0, 0.375]
+output_ns = [0.0, 0.375]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "l2_*"
+modes = ["func"]
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 8.0
+
+[[timing.port]]
+name = "apb_*"
+modes = ["func"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[limits]
+ir_drop_pct = 3
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+[power]
+macro_mw.fakeram7_128x64 = 3.0
+
+[[goal]]
+figure = "bench_bilinear_cycles_per_quad"
+max = 2.0
+
+[[goal]]
+figure = "bench_trilinear_cycles_per_quad"
+max = 4.0
+
+[[goal]]
+figure = "bench_hit_latency_cycles"
+max = 18
+
+[[goal]]
+figure = "workload_hit_rate_pct"
+value = "bench_hit_rate_pct"
