@@ -1,0 +1,141 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan. Each finding below has the failing case they
+worked through, its severity, the fix now in the plan, and the test or run
+that covers it. The last column says whether that test or run exists and what
+it gave; see runs/ for the figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 28 18 12
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R1
+     - Replay deadlock: four missing bilinear quads fill all four entries,
+       quad 5 waits at MG, quads 6 to 8 fill AG1, AG2 and IN, and the first
+       replay needs AG1 and AG2. The no-victim rule deadlocks the same way.
+     - serious
+     - IN keeps each request until MG admits it; a ready replay flushes
+       unadmitted passes from AG1 to MG, which are sent again later.
+     - pipeline model (deadlock); bench ``test=review`` (cold texture, depth
+       many missing quads, a stream behind them)
+     - see runs/
+   * - R2
+     - A clock gate blocks the synchronous reset: a tag allocated before a
+       core reset stays pending after it, and gated control flops stay
+       unknown after power-up.
+     - serious
+     - The synchronized reset is ORed into every gate enable that clocks
+       resettable state.
+     - bench ``test=resets`` (core reset with fills outstanding, then the
+       same tiles); four-state simulation after reset
+     - see runs/
+   * - R3
+     - Repeat seam: 64-wide repeat level, u from 63.3 to 63.8; wrapped
+       columns 63 and 0 span 64, the pixel-anchored window never holds
+       column 0 and the pass never ends.
+     - serious
+     - Windows are formed on unwrapped coordinates; each position is wrapped
+       afterwards.
+     - bench ``test=edges`` (seams and clamped edges on sizes 1, 2, 4, 16 and
+       1024) and ``test=review``
+     - see runs/
+   * - R4
+     - Trilinear pass two runs ahead of pass one: pass one misses, pass two
+       hits, reaches the lanes and lerps with a stale result.
+     - serious
+     - Both entries are given when pass one is admitted; pass two's lane
+       reads wait until pass one's results are written.
+     - pipeline model; bench ``test=review`` (pass one missing and pass two
+       hitting, and the reverse)
+     - see runs/
+   * - R5
+     - Two 128-bit read ports cannot carry trilinear at one quad every four
+       cycles if pass two reads its texels and pass one's results.
+     - serious
+     - Each lane keeps its pixels in both passes and forwards pass-one
+       results through a two-deep register; only a delayed pass two reads
+       the stored results, in one extra cycle.
+     - bench figure ``trilinear_cycles_per_quad`` (goal at most 4)
+     - see runs/
+   * - R6
+     - The one-cycle tag stage does not fit 0.938 ns: compare, miss rank and
+       a round-robin search for four victims reach about 1,015 ps at SS.
+     - serious
+     - TA registers eight round-robin candidates; TG masks the last cycle's
+       allocations and picks by miss rank; tags use flop enables.
+     - placed timing at SS of the tag-stage paths
+     - see runs/
+   * - R7
+     - The latency budget was overstated: a four-window hitting quad returns
+       in 17 cycles, so three added stages would reach 20.
+     - serious
+     - At most one stage may be added for wire.
+     - bench figure ``hit_latency_cycles`` (goal at most 18)
+     - see runs/
+   * - R8
+     - An APB write both takes effect and returns PSLVERR across a short
+       core reset, and a stale acknowledge ends the next transfer early.
+     - moderate
+     - The core's request detector leaves reset as "already seen"; the reset
+       flag is stretched to three ``apb_pclk`` periods; the APB side raises a
+       request only after seeing the acknowledge low.
+     - message model; bench ``test=resets``
+     - see runs/
+   * - R9
+     - A descriptor rewrite reaches quads already accepted: a replay mixes
+       two textures, or a quad sees a torn descriptor.
+     - moderate
+     - A descriptor takes effect whole on its upper word; the decoded
+       descriptor travels with the pass and is stored for replays.
+     - bench ``test=review`` (rewrite while a quad on that slot waits for a
+       fill)
+     - see runs/
+   * - R10
+     - A tile that a waiting pass found pending is evicted before the pass's
+       hold takes effect.
+     - moderate
+     - The tag stage writes the hold bits in the cycle of the look-up.
+     - pipeline model (no held or pending tile evicted)
+     - see runs/
+   * - R11
+     - Pass two sampled a quarter texel off with integer texel centres.
+     - moderate
+     - Texel centres at half-integers; pass two at u/2.
+     - reference model cases with hand-computed trilinear results
+     - see runs/
+   * - R12
+     - A strip of about 20 um above centred SRAM columns cannot hold the tag
+       array, fill register and L2 queue.
+     - moderate
+     - The SRAM block sits against the south core edge, leaving about 40 um.
+     - floorplan picture and placed utilization
+     - see runs/
+   * - R13
+     - Clock insertion to the northwest flops is about 355 ps in LVT against
+       350 ps.
+     - moderate
+     - SLVT clock buffers and gates; insertion budgeted per segment.
+     - clock tree run and the insertion and skew script
+     - open: no clock tree yet
+   * - R14
+     - Ready stays high on the edge that applies an asynchronous reset, so a
+       handshake completes in reset.
+     - minor
+     - Valid and ready outputs are ANDed with the synchronized reset.
+     - bench ``test=resets``
+     - see runs/
+   * - R15
+     - The TRF entry cost left out the stored request (about 1,000 bits an
+       entry).
+     - minor
+     - Estimate corrected; counted at the first synthesis.
+     - first synthesis cell count by unit
+     - see runs/

@@ -1,0 +1,436 @@
+Genista-TEX interface
+=====================
+
+Genista-TEX samples RGBA8 textures for one shader core. A quad of four pixels
+arrives on the shader request port, its texels are fetched through a 32-tile L1
+texture cache that refills from the GPU L2, two filter lanes filter them, and a
+tagged result of four colours leaves on the shader result port. Descriptors and
+counters are reached over APB3 on a clock of their own.
+
+This page gives what is visible at the ports and registers. Everything that a
+testbench needs to predict a result, a register value or a handshake is stated
+here once.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Function
+     - Period
+   * - ``clk``
+     - core clock of the texture pipeline, cache, descriptors and counters; also
+       the clock of the L2 side
+     - 0.938 ns (1066 MHz)
+   * - ``apb_pclk``
+     - APB3 clock, asynchronous to ``clk``
+     - 5.0 ns (200 MHz)
+   * - ``rst_n``
+     - core reset, active low
+     - asynchronous assertion
+   * - ``apb_presetn``
+     - APB reset, active low
+     - asynchronous assertion
+
+Both resets are asserted asynchronously and released through a two-flop
+synchronizer in their own clock domain, so the logic leaves reset on the second
+rising edge of its clock after the pin rises. Every valid and ready output is
+forced low by the asynchronously asserted synchronized reset, so no handshake
+completes on the edge that applies reset.
+
+Ports
+-----
+
+All ports other than the clocks and resets are sampled or launched on the
+rising edge of their clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - ``sc_req_valid``
+     - in
+     - 1
+     - ``clk``
+     - a quad request is offered
+   * - ``sc_req_ready``
+     - out
+     - 1
+     - ``clk``
+     - the request queue takes the quad at this edge
+   * - ``sc_req_data``
+     - in
+     - 192
+     - ``clk``
+     - quad request, see `Quad request`_
+   * - ``sc_res_valid``
+     - out
+     - 1
+     - ``clk``
+     - a result is offered
+   * - ``sc_res_ready``
+     - in
+     - 1
+     - ``clk``
+     - the shader core takes the result
+   * - ``sc_res_data``
+     - out
+     - 136
+     - ``clk``
+     - quad result, see `Quad result`_
+   * - ``l2_req_valid``
+     - out
+     - 1
+     - ``clk``
+     - a tile request is offered
+   * - ``l2_req_ready``
+     - in
+     - 1
+     - ``clk``
+     - the L2 takes the tile request
+   * - ``l2_req_data``
+     - out
+     - 40
+     - ``clk``
+     - tile request, see `Tile request and fill`_
+   * - ``l2_fill_valid``
+     - in
+     - 1
+     - ``clk``
+     - a fill beat is offered
+   * - ``l2_fill_ready``
+     - out
+     - 1
+     - ``clk``
+     - the fill register takes the beat
+   * - ``l2_fill_id``
+     - in
+     - 5
+     - ``clk``
+     - fill ID of the beat, as given in the tile request
+   * - ``l2_fill_beat``
+     - in
+     - 2
+     - ``clk``
+     - which 4x4 quarter of the tile the beat carries
+   * - ``l2_fill_data``
+     - in
+     - 512
+     - ``clk``
+     - sixteen RGBA8 texels
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - 1
+     - ``apb_pclk``
+     - APB3 control
+   * - ``apb_paddr``
+     - in
+     - 12
+     - ``apb_pclk``
+     - byte address; bits 1:0 are ignored
+   * - ``apb_pwdata``
+     - in
+     - 32
+     - ``apb_pclk``
+     - write data
+   * - ``apb_prdata``
+     - out
+     - 32
+     - ``apb_pclk``
+     - read data, valid in the cycle with ``apb_pready`` high
+   * - ``apb_pready``, ``apb_pslverr``
+     - out
+     - 1
+     - ``apb_pclk``
+     - transfer end and error
+   * - ``scan_en``
+     - in
+     - 1
+     - --
+     - scan shift enable; 0 in functional mode
+   * - ``test_mode``
+     - in
+     - 1
+     - --
+     - 1 in scan modes; reset synchronizers pass the raw reset
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 8 each
+     - --
+     - eight scan chains; ``scan_out`` is 0 in the RTL and driven by the chains
+       after scan insertion
+
+Quad request
+------------
+
+A request is taken when ``sc_req_valid`` and ``sc_req_ready`` are both high at
+a rising edge of ``clk``. The queue holds three requests. Fields, low bits
+first:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Description
+   * - 40p+19 : 40p
+     - ``u[p]``
+     - texel-space x of pixel p in unsigned 12.8 fixed point
+   * - 40p+39 : 40p+20
+     - ``v[p]``
+     - texel-space y of pixel p in unsigned 12.8
+   * - 162:160
+     - ``slot``
+     - descriptor slot 0 to 7
+   * - 166:163
+     - ``level``
+     - mip level
+   * - 174:167
+     - ``lod_frac``
+     - LOD fraction for trilinear filtering
+   * - 176:175
+     - ``filter``
+     - 0 point, 1 bilinear, 2 trilinear, 3 handled as bilinear
+   * - 184:177
+     - ``tag``
+     - returned with the result
+   * - 191:185
+     - reserved
+     - ignored
+
+Pixels 0 to 3 are top-left, top-right, bottom-left and bottom-right of the
+quad, but the unit places no condition on their coordinates. The coordinates
+are given in texels of the requested level.
+
+Quad result
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Description
+   * - 32p+31 : 32p
+     - ``color[p]``
+     - RGBA8 colour of pixel p, R in bits 7:0, G 15:8, B 23:16, A 31:24
+   * - 135:128
+     - ``tag``
+     - the request's tag
+
+Results leave in completion order, which need not be the order of the
+requests. Tags are not checked for uniqueness: a shader core that reuses a tag
+while a quad with that tag is in flight must match results by order of its own.
+``sc_res_data`` is held stable while ``sc_res_valid`` is high and
+``sc_res_ready`` is low.
+
+Sampling
+--------
+
+Texel centres lie at half-integer coordinates.
+
+* Point sampling returns texel (floor(u), floor(v)).
+* Bilinear sampling takes the 2x2 footprint whose top-left texel is
+  (x0, y0) = (floor(u - 0.5), floor(v - 0.5)), with weights fx and fy equal to
+  the eight fraction bits of u - 0.5 and v - 0.5 (``u[7:0] ^ 8'h80``). For u
+  below 0.5 the footprint starts at column -1, which is wrapped or clamped
+  like any other column.
+* A lerp of two 8-bit channel values is ``(a*(256 - f) + b*f + 128) >> 8``.
+  Bilinear computes top = lerp(t00, t10, fx), bottom = lerp(t01, t11, fx) and
+  lerp(top, bottom, fy), rounding after each lerp, per channel.
+* Trilinear runs pass one as a bilinear sample at the requested level and pass
+  two as a bilinear sample at the next level with both coordinates shifted
+  right by one bit (the lost bit truncated), then returns
+  lerp(pass one, pass two, ``lod_frac``) per channel.
+* Levels are clamped to the last level L = max(width_log2, height_log2), whose
+  size is 1x1. Pass one samples level min(level, L) and pass two level
+  min(level + 1, L). The coordinates are not changed by the clamp.
+
+Level l of a texture of 2^W x 2^H texels is max(1, 2^W >> l) texels wide and
+max(1, 2^H >> l) high. A coordinate outside the level is wrapped per axis: with
+repeat, x becomes x mod width (so -1 becomes width - 1); with clamp-to-edge,
+x becomes min(max(x, 0), width - 1).
+
+Texture layout in L2
+--------------------
+
+A texture is stored as tiles of 8x8 texels, 256 bytes each, at consecutive
+tile addresses (the byte address divided by 256). Texel (x, y) of a tile is at
+byte offset 4(8y + x). Within a level the tiles are in row-major order,
+max(1, width/8) tiles to a row, and a level narrower or lower than 8 texels
+still takes whole tiles. Level 0 starts at the descriptor's base tile address
+and each level starts right after the last tile of the level before it. For a
+texel (x, y) of level l after wrapping, the tile address is
+
+``base + offset(l) + (y >> 3) * max(1, width_l / 8) + (x >> 3)``
+
+where offset(l) is the number of tiles of levels 0 to l-1.
+
+Tile request and fill
+---------------------
+
+A tile request is taken when ``l2_req_valid`` and ``l2_req_ready`` are both
+high. ``l2_req_data[34:0]`` is the tile address and ``l2_req_data[39:35]`` is
+the fill ID. A fill ID is never reused until the four beats of its previous
+request have been taken.
+
+The L2 returns each requested tile as four beats on the fill port, each a 4x4
+quarter. ``l2_fill_beat[0]`` selects the right half (x 4 to 7) and
+``l2_fill_beat[1]`` the lower half (y 4 to 7). Texel (x, y) of the quarter is at
+``l2_fill_data[32(4y + x) + 31 : 32(4y + x)]``. Beats of different IDs may
+interleave in any order and each ID gets exactly four beats, one of each
+quarter, in any order. A beat is taken when ``l2_fill_valid`` and
+``l2_fill_ready`` are both high; the fill register holds one beat and
+``l2_fill_ready`` stays low while it is full. A beat whose ID has no request
+outstanding, or whose quarter was already written, is taken and dropped.
+
+Registers
+---------
+
+Registers are 32 bits wide at word addresses. A transfer to any other address,
+and a write to a read-only register, ends with ``apb_pslverr`` high, reads 0
+and has no effect.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Contents
+   * - 0x000 + 8n
+     - ``DESCn_LO`` (n = 0 to 7)
+     - RW
+     - base tile address bits 31:0 of descriptor n
+   * - 0x004 + 8n
+     - ``DESCn_HI``
+     - RW
+     - bits 2:0 base tile address bits 34:32; bit 3 ``clamp_u``; bit 4
+       ``clamp_v``; bits 11:8 ``width_log2``; bits 15:12 ``height_log2``;
+       other bits read 0
+   * - 0x040
+     - ``CONTROL``
+     - W
+     - bit 0 written as 1 clears both counters; reads 0
+   * - 0x044
+     - ``STATUS``
+     - R
+     - bit 0 ``busy``: a quad accepted and not yet returned, a tile request
+       outstanding, or a fill beat held
+   * - 0x048
+     - ``HIT_COUNT``
+     - R
+     - tile look-ups that found the tile with all four beats written
+   * - 0x04C
+     - ``MISS_COUNT``
+     - R
+     - tile look-ups that did not
+   * - 0x050
+     - ``ID``
+     - R
+     - 0x5445_5801
+
+``clamp_u`` and ``clamp_v`` select clamp-to-edge (1) or repeat (0) on x and
+y. ``width_log2`` and ``height_log2`` give the level-0 size as a power of two
+from 1 to 1024; a value above 10 is stored as 10.
+
+A write of ``DESCn_LO`` is staged; descriptor n takes both words at once when
+``DESCn_HI`` is written. A read of ``DESCn_LO`` returns the low word in use,
+not the staged one. A quad samples the descriptor that was in use when the
+quad was accepted, for all its passes and replays.
+
+A tile look-up is made for each distinct tile of each 3x3 window that the
+merge stage issues, replays included, so a pass makes one to sixteen look-ups.
+Each look-up adds one to ``HIT_COUNT`` if the tile is present with all four
+beats, and one to ``MISS_COUNT`` otherwise (newly allocated, still pending, or
+no victim free). Both counters wrap at 2^32. A clear takes effect after any
+increment of the same cycle. The hit rate is HIT_COUNT / (HIT_COUNT +
+MISS_COUNT).
+
+An APB transfer takes several ``apb_pclk`` cycles: the request crosses to the
+core domain and the acknowledge crosses back through two-flop synchronizers,
+and ``apb_pready`` stays low until then. A read returns the register as the
+core domain saw it when it acted on the request.
+
+Throughput and latency
+----------------------
+
+On hits, the unit takes one bilinear or point quad every two cycles when its
+footprint fits one 3x3 window, and one trilinear quad every four cycles. A
+hitting bilinear quad returns within 18 cycles of its request handshake when
+the result port is not stalled. The footprint of a quad fits one window when
+its texels span at most three columns and three rows before wrapping; a quad
+that needs more windows costs one merge cycle for each extra window.
+
+The number of quads waiting for fills is bounded by the texel register file,
+not by the hit path.
+
+Reset of one domain alone
+-------------------------
+
+Core reset (``rst_n``):
+
+* every tag is invalidated and every quad in flight is dropped without a
+  result; descriptors and both counters become 0;
+* ``sc_req_ready``, ``sc_res_valid``, ``l2_req_valid`` and ``l2_fill_ready``
+  are low from the edge that applies reset until the logic has left it;
+* the L2 side shares ``clk`` and ``rst_n``, so outstanding tile requests are
+  abandoned by both sides; a beat offered after reset whose ID has no request
+  outstanding is taken and dropped;
+* while the core domain is in reset, an APB transfer ends at once with
+  ``apb_pslverr`` high and has no effect. The APB domain sees the core in reset
+  for at least three ``apb_pclk`` periods;
+* an APB write that a core reset interrupts either takes effect completely
+  and ends without error, or has no effect and ends with ``apb_pslverr``; it
+  never does both, and never writes part of a descriptor.
+
+APB reset (``apb_presetn``):
+
+* only the APB side of the crossing is reset; descriptors, counters and the
+  texture traffic are untouched;
+* ``apb_pready`` and ``apb_pslverr`` are low while the APB domain is in reset;
+* a transfer in progress is abandoned; if the core domain has not yet acted on
+  it, it never does.
+
+The first transfer on any port in the first cycle after its reset ends is
+served normally.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - two quads, or two windows of one quad, on one tile
+     - the first look-up allocates the tile and requests it once; later
+       look-ups find it pending and wait for the same fill; the tile is not
+       evicted while any quad waits for it
+   * - a fill beat for a tile that a window is looking up in the same cycle
+     - the look-up sees the tile as pending; the quad waits and replays after
+       the last beat, so it never reads a partly written tile
+   * - up to four misses in one window
+     - each allocates its own victim in the same cycle, round-robin
+   * - no victim free (every tile pending or held)
+     - the look-up counts as a miss and allocates nothing; its texels are looked
+       up again when the quad replays, and no new quad enters the merge stage
+       until then
+   * - descriptor rewritten while quads using its slot are in flight
+     - those quads finish with the descriptor they were accepted with; quads
+       accepted after the ``DESCn_HI`` write use the new one
+   * - a quad whose tile is evicted and later needed again
+     - it is requested again; results do not depend on the cache contents
+   * - results of several quads ready at once
+     - they leave in the order in which their filtering finished; the order
+       among quads is otherwise free
+   * - APB transfer while the core domain is in reset
+     - ends at once with ``apb_pslverr``, no effect
+   * - core reset during an APB transfer
+     - as under `Reset of one domain alone`_

@@ -1,0 +1,278 @@
+Genista-TEX plan
+================
+
+Genista-TEX is the texture unit of one shader core. It accepts quads of four
+pixels, generates texel addresses with repeat or clamp-to-edge wrapping, merges
+the sixteen texels of a bilinear quad into 3x3 windows, looks the windows up in
+a 32-tile fully associative L1 texture cache with eight single-port SRAMs,
+refills missing tiles from the GPU L2 without blocking hits, filters in two
+lanes and returns tagged RGBA8 results. It is hardened flat as one level,
+``genista_tex``, on ASAP7 at 1066 MHz, and the GPU top places eight copies.
+
+The footprint merge and the banking follow "Design and Implementation of a
+Multi-Port Non-Blocking Texture Cache" (Radio Engineering, 2018), sections 1.1
+to 2.3. The ports and registers are specified in the interface page; this page
+gives the structure, sizes, timing and floorplan behind them. Figures marked as
+planned are estimates until a run in runs/ gives them.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - ``func``
+     - ``shift``
+     - Domain
+   * - ``clk``
+     - 0.938 ns
+     - 10 ns
+     - texture pipeline, cache, SRAMs, descriptors and counters
+   * - ``apb_pclk``
+     - 5.0 ns, asynchronous to ``clk``
+     - 10 ns, in phase with ``clk``
+     - APB3 slave and its half of the crossing
+
+Uncertainty is 28 ps for setup and 10 ps for hold in both modes, with 5% OCV
+derates on cells and nets. Timing is closed at SS (0.63 V, 100 C) for setup and
+at SS and FF for hold.
+
+In ``shift`` both clocks run at 100 MHz from the tester, ``scan_en`` and
+``test_mode`` are 1, and eight chains shift. ``test_mode`` makes each reset
+synchronizer pass its raw reset, so the tester controls reset.
+
+``rst_n`` and ``apb_presetn`` are asserted asynchronously and released through
+a two-flop synchronizer in their own domain (``tex_reset_sync``). Every other
+flop uses the synchronized reset synchronously or has no reset, because no
+ASAP7 scan flop has an asynchronous reset. The synchronized reset is ORed into
+the enable of every clock gate whose registers hold resettable state, so that
+reset reaches gated flops. Valid and ready outputs are ANDed with the
+synchronized reset, which asserts asynchronously, so no handshake completes on
+the edge that applies reset.
+
+The APB to core crossing is a four-phase request and acknowledge through
+``tex_sync`` synchronizers. Address and write data are held in the APB domain
+while the request is up; read data come from a core-domain snapshot register
+that is held while the acknowledge is up. The rules that make a core reset and
+an APB reset safe on their own are listed in the interface page and were
+model-checked (see the models page).
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Stages
+     - Contents
+   * - request queue and address generation
+     - ``tex_front``
+     - IN, AG1, AG2
+     - three-deep request queue that keeps each request until the merge stage
+       admits its last pass; descriptor read, level clamp, pass-two halving;
+       footprints, extent, five candidate windows with in-window masks and
+       positions
+   * - merge and entry control
+     - ``tex_control``
+     - MG
+     - window selection and served masks, fill bubbles, replays and their
+       flush, TRF admission and entry assignment, hold vectors, lane
+       scheduling
+   * - cache
+     - ``tex_cache``
+     - TA, TG, SA, SD
+     - tile addresses, 32-entry tag array with four look-ups and up to four
+       allocations a cycle, L2 request queue, fill register, eight
+       ``fakeram7_128x64`` behind ``tex_sram`` with capture registers
+   * - datapath
+     - ``tex_datapath``
+     - XB, L1 to L3, OUT
+     - window crossbar, texel register file (``tex_trf``), two filter lanes,
+       result port
+   * - configuration
+     - ``tex_apb``
+     - --
+     - APB3 slave, crossing, descriptors, counters and status
+
+Pipeline
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cycle of a hitting one-window quad
+     - Work
+   * - IN
+     - 1
+     - request queue
+   * - AG1
+     - 2
+     - descriptor read by slot, level clamp, pass-two halving, level geometry
+       and base tile address
+   * - AG2
+     - 3
+     - footprints (floor of u - 0.5 and v - 0.5), fractions, needed mask,
+       extent, candidate windows, in-window masks and positions
+   * - MG
+     - 4
+     - window pick and served mask update; entry assignment
+   * - TA
+     - 5
+     - wrap of the nine window positions, up to four tile addresses, macro
+       and half of each position, eight round-robin victim candidates
+   * - TG
+     - 6
+     - four compares against 32 tags, hit, pending and miss, victims, tag write,
+       hold update, L2 request queue
+   * - SA
+     - 7
+     - word address and enable of each macro, or a fill beat's write
+   * - SD
+     - 8
+     - SRAM read into capture registers beside the macros
+   * - XB
+     - 9
+     - 16 sources into 9 window ports into 16 texel slots of the entry
+   * - L1, L2, L3
+     - 10 to 13
+     - two pixels a cycle: horizontal lerps, vertical lerp, trilinear lerp
+   * - OUT
+     - 14
+     - result register and queue
+
+A quad that needs four windows keeps MG three cycles longer and returns in
+17 cycles, one inside the 18 allowed. No further stage can be added on the
+hit path.
+
+Throughput on hits is set by the lanes. Two lanes take one pixel a cycle each,
+so a bilinear or point quad takes two cycles and a trilinear quad four (two
+passes). MG issues one window a cycle, so a one-window quad leaves MG idle
+every other cycle for fill bubbles and replays.
+
+Texel register file
+-------------------
+
+Each TRF entry holds the sixteen texels of one pass (16 x 32 bits) and four
+pass-one results (4 x 32 bits). Nine write ports from the crossbar feed the
+slot write multiplexers, each lane has a 32-bit result write port, and each
+lane reads a pixel's four texels (128 bits) a cycle. The entry's stored
+request, descriptor, fractions, served mask and 32-bit hold vector are kept by
+the entry control beside it.
+
+A hitting pass is written at XB and read in the two following cycles, so it
+occupies its entry for three cycles. The merge stage gives a new pass an entry
+whose last lane read is scheduled before the new pass reaches XB, so two
+entries carry hits at full rate and ``TRF_DEPTH`` - 2 entries can hold quads
+that wait for fills without slowing hits. A trilinear quad takes two entries
+at once when its pass one is admitted.
+
+``TRF_DEPTH`` is a parameter from 3 to 6. It was set from the first full
+synthesis to the depth whose cell count is nearest 52,000 (see runs/).
+
+Misses, holds and replays
+-------------------------
+
+A window that misses allocates victims in the tag stage, in the same cycle as
+the look-up, so the next window already sees the tile as pending. A victim is
+a tag that is valid or empty, not pending and held by no TRF entry. The tag
+stage picks victims among eight round-robin candidates that TA registered,
+masking the allocations of the cycle before, so the one-cycle loop holds only
+the compare, the pick and the tag write.
+
+The entry records the tiles it waits for in its hold vector from the look-up
+on, so none of them can be evicted. When every held tile has its four beats
+written, the entry replays ahead of new passes: its stored request runs
+through AG1 and AG2 again and only the unserved texels are looked up. A ready
+replay that finds new passes in AG1 to MG that cannot be admitted flushes them;
+the request queue still holds them and sends them again. While an entry has a
+miss that found no victim, no new pass is admitted, so the victim it needs is
+released by the entries already admitted.
+
+Fill beats are taken into a fill register; the merge stage inserts a bubble
+and the beat is written at SA into all eight macros at once.
+
+Data array
+----------
+
+Each of the eight SRAMs holds texel pairs of one column-pair parity
+((x >> 1) & 1) and one row modulo four, so the macro of texel (x, y) is
+2(y mod 4) + ((x >> 1) & 1), its word is {tag slot, y[2], x[2]} and its half is
+x[0]. A 3x3 window covers two adjacent pairs and three rows, so it reads
+exactly six macros, each at one word, whatever its origin. Clamping and
+textures narrower than four texels only make positions share a word. A fill
+beat (a 4x4 quarter) writes one word in each of the eight macros.
+
+Area and outline
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Planned
+   * - standard cells
+     - about 52,000, 8,500 um2 with scan
+   * - SRAMs
+     - 8 x 16.72 x 21.6 um = 2,889 um2
+   * - core at 46% starting utilization
+     - (8,500 + 2,889) / 0.46 = 24,760 um2
+   * - core outline at 1.4:1
+     - about 186 x 133 um
+
+The outline is fixed at RTL freeze from the synthesized area of the frozen
+RTL. The figures of the current netlist are in runs/.
+
+Floorplan
+---------
+
+Data flows west to east along the north half of the die and back west along
+the south half. Address generation and the merge stage sit in the northwest
+beside the request pins on the west edge. The eight SRAMs stand in two
+columns of four against the south core edge in the middle of the die. Their
+pins are all on one edge, so the west column is mirrored and both columns face
+a central channel, which holds the capture registers and the crossbar. The
+SRAM block is about 90 um tall with its halos, which leaves a strip of about
+40 um above it for the tile-address stage, the tag array, the L2 request queue
+and the fill register, under the L2 pins on the north edge. The TRF is an
+exclusive region west of the SRAM block, the two lanes sit west of it, and the
+result pins are in the south half of the west edge. The APB slave and both
+reset synchronizers sit in the southeast beside the APB pins, the scan pins
+and the clock pin.
+
+Clock tree
+----------
+
+``clk`` enters at the southeast corner. The flops farthest from it, in the
+northwest, are about 290 um of wire away. The insertion budget is about
+160 ps of trunk, 35 ps of root buffer, 70 ps of clock gate and 90 ps of leaf
+buffers and wire, which is 355 ps in LVT against the 350 ps limit, so clock
+buffers and gates are SLVT, bringing it near 300 ps. Skew is held within
+80 ps. SRAM clock pins hang on the register tree, not on a separate macro
+tree.
+
+Power grid
+----------
+
+M1 and M2 carry the cell rails. M5 straps cross the SRAMs to reach their M4
+supply pins. An M8 and M9 mesh feeds the block, and its M9 straps are the
+block's supply pins. Static IR drop is held under 3% per rail with each SRAM
+taken at 3 mW. At the GPU top the drop of the top's own grid adds to the
+block's, so the top's share of the 3% must be agreed at integration (see the
+integration notes).
+
+Scan and clock gating
+---------------------
+
+Every flop but those of the reset synchronizers is a scan flop. Eight chains
+are stitched by location after global placement and differ in length by at
+most one flop. The ``apb_pclk`` flops form the head of chain 7, followed by a
+lockup latch. No chain ends on a synchronizer's first stage.
+
+Clock gates (``tex_clock_gate``) enable every pipeline stage, each TRF entry
+and slot group, the descriptors and the capture registers, with ``scan_en`` on
+their test input. Tag addresses use flop enables, to keep the gate enable off
+the tag stage's one-cycle loop.
