@@ -1,0 +1,444 @@
+module tex_lane_scheduler
+  import tex_pkg::*;
+#(
+  parameter int TRF_DEPTH = 4
+) (
+  input  logic                            clk,
+  input  logic                            rst_n,
+  input  logic                            test_en,
+
+  input  logic [1:0]                      push_valid,
+  input  lane_kind_t [1:0]                push_kind,
+  input  logic [1:0][ENTRY_W-1:0]         push_entry,
+  input  logic [1:0][ENTRY_W-1:0]         push_partner,
+  input  logic [1:0]                      push_generation,
+
+  input  logic [TRF_DEPTH-1:0][15:0]      needed,
+  input  logic [TRF_DEPTH-1:0][15:0]      written,
+  input  logic [TRF_DEPTH-1:0][3:0][7:0]  fraction_x,
+  input  logic [TRF_DEPTH-1:0][3:0][7:0]  fraction_y,
+  input  logic [TRF_DEPTH-1:0][7:0]       lod_frac,
+  input  logic [TRF_DEPTH-1:0][7:0]       tag,
+  input  logic [TRF_DEPTH-1:0]            results_written,
+  input  logic [TRF_DEPTH-1:0]            generation,
+  input  logic [TRF_DEPTH-1:0][2:0]       xbar_wait,
+  input  crossbar_t                       xbar,
+
+  output logic [TRF_DEPTH-1:0]            reader_clear,
+  output logic                            read_last,
+  output logic [ENTRY_W-1:0]              read_last_entry,
+  output logic                            read_last_generation,
+
+  output lane_cmd_t                       lane_cmd,
+  input  logic                            lane_ready,
+  output logic                            busy
+);
+
+  localparam int COUNT_W = $clog2(TRF_DEPTH + 1);
+  localparam int INDEX_W = $clog2(TRF_DEPTH);
+
+  // waiting jobs in completion order
+  lane_kind_t [TRF_DEPTH-1:0]          queue_kind;
+  logic [TRF_DEPTH-1:0][ENTRY_W-1:0]   queue_entry;
+  logic [TRF_DEPTH-1:0][ENTRY_W-1:0]   queue_partner;
+  logic [TRF_DEPTH-1:0]                queue_generation;
+  logic [INDEX_W-1:0]                  queue_head;
+  logic [INDEX_W-1:0]                  queue_tail;
+  logic [COUNT_W-1:0]                  queue_count;
+
+  // next job, with its own copy of the fields so that its entry can be reused
+  logic                 stage_valid;
+  lane_kind_t           stage_kind;
+  logic [ENTRY_W-1:0]   stage_entry;
+  logic [ENTRY_W-1:0]   stage_partner;
+  logic                 stage_generation;
+  logic                 stage_granted;
+  logic                 stage_results;
+  logic [15:0]          stage_needed;
+  logic [15:0]          stage_written;
+  logic [3:0][7:0]      stage_fraction_x;
+  logic [3:0][7:0]      stage_fraction_y;
+  logic [7:0]           stage_lod_frac;
+  logic [7:0]           stage_tag;
+
+  // job on the lanes
+  logic [1:0]           active_left;
+  lane_kind_t           active_kind;
+  logic                 active_half;
+  logic                 active_stored_first;
+  logic [ENTRY_W-1:0]   active_entry;
+  logic [ENTRY_W-1:0]   active_partner;
+  logic                 active_generation;
+  logic [3:0][7:0]      active_fraction_x;
+  logic [3:0][7:0]      active_fraction_y;
+  logic [7:0]           active_lod_frac;
+  logic [7:0]           active_tag;
+
+  logic                 last_first_valid;
+  logic [ENTRY_W-1:0]   last_first_entry;
+  logic                 command_generation;
+
+  // start of the staged job
+  logic        active_busy;
+  logic        grant;
+  logic [15:0] stage_xbar;
+  logic        texels_ready;
+  logic        results_ready;
+  logic        forward;
+  logic        start;
+
+  assign active_busy = active_left != '0;
+
+  // lane_ready counts every quad already on lane_cmd, so one job may hold a grant
+  assign grant = stage_valid && !stage_granted && lane_ready;
+
+  assign stage_xbar   = (xbar.valid && xbar.entry == stage_entry) ? xbar.write : '0;
+  assign texels_ready = ((stage_needed & ~(stage_written | stage_xbar)) == '0);
+
+  always_comb begin
+    results_ready = stage_results;
+    for (int e = 0; e < TRF_DEPTH; e++) begin
+      if (stage_entry == ENTRY_W'(e) && generation[e] == stage_generation && results_written[e]) begin
+        results_ready = 1'b1;
+      end
+    end
+  end
+
+  assign forward = last_first_valid && last_first_entry == stage_entry;
+
+  assign start = stage_valid && !active_busy && (stage_granted || grant) && texels_ready &&
+                 (stage_kind != LANE_SECOND || forward || results_ready);
+
+  // entries whose last read comes before a pass admitted now reaches XB.
+  // a new pass writes its entry five cycles on, so the staged job must start
+  // within two cycles (three commands of a delayed pass two: within one).
+  always_comb begin
+    for (int e = 0; e < TRF_DEPTH; e++) begin
+      logic [2:0] wait_cycles;
+      logic       in_time;
+
+      wait_cycles = xbar_wait[e] > 3'(active_left) ? xbar_wait[e] : 3'(active_left);
+      in_time     = stage_kind == LANE_SECOND ? (wait_cycles <= 3'd1 && results_ready) : wait_cycles <= 3'd2;
+
+      reader_clear[e] = (active_busy && active_entry == ENTRY_W'(e) && active_generation == generation[e]) ||
+                        (stage_valid && stage_entry == ENTRY_W'(e) && stage_generation == generation[e] &&
+                         (stage_granted || grant) && in_time);
+    end
+  end
+
+  assign read_last            = active_left == 2'd1;
+  assign read_last_entry      = active_entry;
+  assign read_last_generation = active_generation;
+
+  // next command
+  lane_cmd_t next_command;
+  logic      next_generation;
+
+  always_comb begin
+    next_command              = '0;
+    next_generation           = stage_generation;
+    if (active_busy) begin
+      next_command.valid        = 1'b1;
+      next_command.kind         = active_kind;
+      next_command.entry        = active_entry;
+      next_command.half         = active_half;
+      next_command.stored_first = active_stored_first;
+      next_command.result_entry = active_partner;
+      next_command.fx           = active_half ? active_fraction_x[3:2] : active_fraction_x[1:0];
+      next_command.fy           = active_half ? active_fraction_y[3:2] : active_fraction_y[1:0];
+      next_command.lod_frac     = active_lod_frac;
+      next_command.tag          = active_tag;
+      next_generation           = active_generation;
+    end else if (start) begin
+      next_command.valid        = 1'b1;
+      next_command.kind         = stage_kind;
+      next_command.entry        = stage_entry;
+      next_command.result_entry = stage_partner;
+      next_command.fx           = stage_fraction_x[1:0];
+      next_command.fy           = stage_fraction_y[1:0];
+      next_command.lod_frac     = stage_lod_frac;
+      next_command.tag          = stage_tag;
+      if (stage_kind == LANE_SECOND && !forward) begin
+        next_command.kind = LANE_LOAD_FIRST;
+      end
+    end
+  end
+
+  // lane command register
+  logic command_clk;
+
+  tex_clock_gate u_command_gate (
+    .clk         (clk),
+    .enable      (next_command.valid),
+    .test_enable (test_en),
+    .gated_clk   (command_clk)
+  );
+
+  logic               command_valid;
+  lane_kind_t         command_kind;
+  logic [ENTRY_W-1:0] command_entry;
+  logic               command_half;
+  logic               command_stored_first;
+  logic [ENTRY_W-1:0] command_result_entry;
+  logic [1:0][7:0]    command_fraction_x;
+  logic [1:0][7:0]    command_fraction_y;
+  logic [7:0]         command_lod_frac;
+  logic [7:0]         command_tag;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      command_valid <= 1'b0;
+    end else begin
+      command_valid <= next_command.valid;
+    end
+  end
+
+  always_ff @(posedge command_clk) begin
+    command_kind         <= next_command.kind;
+    command_entry        <= next_command.entry;
+    command_half         <= next_command.half;
+    command_stored_first <= next_command.stored_first;
+    command_result_entry <= next_command.result_entry;
+    command_fraction_x   <= next_command.fx;
+    command_fraction_y   <= next_command.fy;
+    command_lod_frac     <= next_command.lod_frac;
+    command_tag          <= next_command.tag;
+    command_generation   <= next_generation;
+  end
+
+  assign lane_cmd = '{
+    valid:        command_valid,
+    kind:         command_kind,
+    entry:        command_entry,
+    half:         command_half,
+    stored_first: command_stored_first,
+    result_entry: command_result_entry,
+    fx:           command_fraction_x,
+    fy:           command_fraction_y,
+    lod_frac:     command_lod_frac,
+    tag:          command_tag
+  };
+
+  // active job
+  logic active_clk;
+
+  tex_clock_gate u_active_gate (
+    .clk         (clk),
+    .enable      (start),
+    .test_enable (test_en),
+    .gated_clk   (active_clk)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      active_left      <= '0;
+      active_half      <= 1'b0;
+      last_first_valid <= 1'b0;
+      last_first_entry <= '0;
+    end else if (active_busy) begin
+      active_left <= active_left - 2'd1;
+      active_half <= 1'b1;
+      if (active_left == 2'd1) begin
+        last_first_valid <= active_kind == LANE_FIRST;
+        last_first_entry <= active_partner;
+      end
+    end else if (start) begin
+      active_left      <= (stage_kind == LANE_SECOND && !forward) ? 2'd2 : 2'd1;
+      active_half      <= !(stage_kind == LANE_SECOND && !forward);
+      last_first_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge active_clk) begin
+    active_kind         <= stage_kind;
+    active_stored_first <= stage_kind == LANE_SECOND && !forward;
+    active_entry        <= stage_entry;
+    active_partner      <= stage_partner;
+    active_generation   <= stage_generation;
+    active_fraction_x   <= stage_fraction_x;
+    active_fraction_y   <= stage_fraction_y;
+    active_lod_frac     <= stage_lod_frac;
+    active_tag          <= stage_tag;
+  end
+
+  // stage refill
+  logic               stage_open;
+  logic               load;
+  lane_kind_t         load_kind;
+  logic [ENTRY_W-1:0] load_entry;
+  logic [ENTRY_W-1:0] load_partner;
+  logic               load_generation;
+  logic               pop;
+  logic [1:0]         enqueue;
+
+  assign stage_open = !stage_valid || start;
+
+  always_comb begin
+    pop             = 1'b0;
+    enqueue         = push_valid;
+    load            = 1'b0;
+    load_kind       = queue_kind[queue_head];
+    load_entry      = queue_entry[queue_head];
+    load_partner    = queue_partner[queue_head];
+    load_generation = queue_generation[queue_head];
+    if (stage_open) begin
+      if (queue_count != '0) begin
+        load = 1'b1;
+        pop  = 1'b1;
+      end else if (push_valid[0]) begin
+        load            = 1'b1;
+        load_kind       = push_kind[0];
+        load_entry      = push_entry[0];
+        load_partner    = push_partner[0];
+        load_generation = push_generation[0];
+        enqueue[0]      = 1'b0;
+      end
+    end
+  end
+
+  logic [15:0]     load_needed;
+  logic [15:0]     load_written;
+  logic [3:0][7:0] load_fraction_x;
+  logic [3:0][7:0] load_fraction_y;
+  logic [7:0]      load_lod_frac;
+  logic [7:0]      load_tag;
+  logic            load_results;
+
+  always_comb begin
+    load_needed     = '0;
+    load_written    = '0;
+    load_fraction_x = '0;
+    load_fraction_y = '0;
+    load_lod_frac   = '0;
+    load_tag        = '0;
+    load_results    = 1'b0;
+    for (int e = 0; e < TRF_DEPTH; e++) begin
+      if (load_entry == ENTRY_W'(e)) begin
+        load_needed     = needed[e];
+        load_written    = written[e];
+        load_fraction_x = fraction_x[e];
+        load_fraction_y = fraction_y[e];
+        load_lod_frac   = lod_frac[e];
+        load_tag        = tag[e];
+        load_results    = results_written[e];
+      end
+    end
+    if (xbar.valid && xbar.entry == load_entry) begin
+      load_written = load_written | xbar.write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage_valid   <= 1'b0;
+      stage_granted <= 1'b0;
+      stage_results <= 1'b0;
+    end else if (stage_open) begin
+      stage_valid   <= load;
+      stage_granted <= 1'b0;
+      stage_results <= load_results;
+    end else begin
+      stage_granted <= stage_granted || grant;
+      stage_results <= results_ready;
+    end
+  end
+
+  logic stage_clk;
+  logic stage_enable;
+
+  assign stage_enable = load || (stage_valid && stage_xbar != '0);
+
+  tex_clock_gate u_stage_gate (
+    .clk         (clk),
+    .enable      (stage_enable),
+    .test_enable (test_en),
+    .gated_clk   (stage_clk)
+  );
+
+  always_ff @(posedge stage_clk) begin
+    if (load) begin
+      stage_kind       <= load_kind;
+      stage_entry      <= load_entry;
+      stage_partner    <= load_partner;
+      stage_generation <= load_generation;
+      stage_needed     <= load_needed;
+      stage_written    <= load_written;
+      stage_fraction_x <= load_fraction_x;
+      stage_fraction_y <= load_fraction_y;
+      stage_lod_frac   <= load_lod_frac;
+      stage_tag        <= load_tag;
+    end else begin
+      stage_written <= stage_written | stage_xbar;
+    end
+  end
+
+  // queue
+  function automatic logic [INDEX_W-1:0] next_index(input logic [INDEX_W-1:0] index);
+    return (index == INDEX_W'(TRF_DEPTH - 1)) ? '0 : index + INDEX_W'(1);
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_head  <= '0;
+      queue_tail  <= '0;
+      queue_count <= '0;
+    end else begin
+      queue_head  <= pop ? next_index(queue_head) : queue_head;
+      queue_tail  <= enqueue == 2'b11 ? next_index(next_index(queue_tail)) :
+                     enqueue != 2'b00 ? next_index(queue_tail) : queue_tail;
+      queue_count <= queue_count + COUNT_W'(enqueue[0]) + COUNT_W'(enqueue[1]) - COUNT_W'(pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (enqueue[0]) begin
+      queue_kind[queue_tail]       <= push_kind[0];
+      queue_entry[queue_tail]      <= push_entry[0];
+      queue_partner[queue_tail]    <= push_partner[0];
+      queue_generation[queue_tail] <= push_generation[0];
+    end
+    if (enqueue[1]) begin
+      queue_kind[enqueue[0] ? next_index(queue_tail) : queue_tail]       <= push_kind[1];
+      queue_entry[enqueue[0] ? next_index(queue_tail) : queue_tail]      <= push_entry[1];
+      queue_partner[enqueue[0] ? next_index(queue_tail) : queue_tail]    <= push_partner[1];
+      queue_generation[enqueue[0] ? next_index(queue_tail) : queue_tail] <= push_generation[1];
+    end
+  end
+
+  assign busy = stage_valid || queue_count != '0 || active_busy || command_valid;
+
+  // checks
+  logic [15:0] command_needed;
+  logic [15:0] command_written;
+  logic        command_results;
+  logic        command_current;
+
+  always_comb begin
+    command_needed  = '0;
+    command_written = '0;
+    command_results = 1'b0;
+    command_current = 1'b0;
+    for (int e = 0; e < TRF_DEPTH; e++) begin
+      if (lane_cmd.entry == ENTRY_W'(e)) begin
+        command_needed  = needed[e];
+        command_written = written[e];
+        command_results = results_written[e];
+        command_current = generation[e] == command_generation;
+      end
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !start || texels_ready);
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !(lane_cmd.valid && command_current) || (command_needed & ~command_written) == '0);
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !(lane_cmd.valid && command_current && (lane_cmd.kind == LANE_LOAD_FIRST || lane_cmd.stored_first)) ||
+    command_results);
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    queue_count <= COUNT_W'(TRF_DEPTH));
+
+endmodule
