@@ -1,0 +1,72 @@
+set constraints_dir [file dirname [info script]]
+
+# clocks
+create_clock -name clk -period 938 [get_ports clk]
+create_clock -name apb_pclk -period 5000 [get_ports apb_pclk]
+
+# flops take their data input and clock gates follow their enables
+set_case_analysis 0 [get_ports scan_en]
+# the reset synchronizers drive the internal resets
+set_case_analysis 0 [get_ports test_mode]
+
+source [file join $constraints_dir common.sdc]
+
+# shader core
+set sc_inputs [get_ports {sc_req_valid sc_req_data[*] sc_res_ready}]
+set sc_outputs [get_ports {sc_req_ready sc_res_valid sc_res_data[*]}]
+set_load 4 $sc_outputs
+
+# l2
+set l2_inputs [get_ports {l2_req_ready l2_fill_valid l2_fill_id[*] l2_fill_beat[*] l2_fill_data[*]}]
+set l2_outputs [get_ports {l2_req_valid l2_req_data[*] l2_fill_ready}]
+set_load 8 $l2_outputs
+
+# apb
+set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
+set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
+set_load 4 $apb_outputs
+
+set_load 4 [get_ports {scan_out[*]}]
+
+# port budgets from the mean clock arrival
+source /opt/signoff/sdc.tcl
+
+set core_clock [at_mean_arrival clk]
+set_input_delay {*}$core_clock -max 375 $sc_inputs
+set_input_delay {*}$core_clock -min 0 $sc_inputs
+set_output_delay {*}$core_clock -max 375 $sc_outputs
+set_output_delay {*}$core_clock -min 0 $sc_outputs
+set_input_delay {*}$core_clock -max 470 $l2_inputs
+set_input_delay {*}$core_clock -min 0 $l2_inputs
+set_output_delay {*}$core_clock -max 470 $l2_outputs
+set_output_delay {*}$core_clock -min 0 $l2_outputs
+
+set apb_clock [at_mean_arrival apb_pclk]
+set_input_delay {*}$apb_clock -max 2500 $apb_inputs
+set_input_delay {*}$apb_clock -min 0 $apb_inputs
+set_output_delay {*}$apb_clock -max 2500 $apb_outputs
+set_output_delay {*}$apb_clock -min 0 $apb_outputs
+
+# reset and scan pins have no outside budget in functional mode
+set_input_delay {*}$core_clock 0 [get_ports {rst_n scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_input_delay {*}$apb_clock 0 [get_ports {apb_presetn scan_in[7]}]
+set_output_delay {*}$core_clock 0 [get_ports {scan_out[*]}]
+
+# clock crossings
+# the apb and core clocks are asynchronous and every crossing passes a two-flop synchronizer,
+# so each direction is bounded to one core period and has no hold check
+set_max_delay 938 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks apb_pclk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks apb_pclk]
+set_max_delay 938 -ignore_clock_latency -from [get_clocks apb_pclk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks apb_pclk] -to [get_clocks clk]
+
+# resets
+# both resets assert asynchronously into the clear pins of their synchronizers and are
+# released two edges later, so their paths are bounded to one core period, without hold
+set_max_delay 938 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+set_max_delay 938 -ignore_clock_latency -from [get_ports apb_presetn]
+set_false_path -hold -from [get_ports apb_presetn]
+# reset assertion reaches pready and pslverr without a clock, through the synchronizer's
+# clear and the test bypass, so the apb output budget does not apply to that edge
+set_false_path -from [get_ports apb_presetn] -to [get_ports {apb_pready apb_pslverr}]
