@@ -383,12 +383,19 @@ Core reset (``rst_n``):
 * the L2 side shares ``clk`` and ``rst_n``, so outstanding tile requests are
   abandoned by both sides; a beat offered after reset whose ID has no request
   outstanding is taken and dropped;
-* while the core domain is in reset, an APB transfer ends at once with
-  ``apb_pslverr`` high and has no effect. The APB domain sees the core in reset
-  for at least three ``apb_pclk`` periods;
-* an APB write that a core reset interrupts either takes effect completely
-  and ends without error, or has no effect and ends with ``apb_pslverr``; it
-  never does both, and never writes part of a descriptor.
+* while the APB domain sees the core in reset, which lasts at least three
+  ``apb_pclk`` periods after the core domain has seen its reset, a new APB
+  transfer ends at once with ``apb_pslverr`` high and has no effect;
+* a transfer whose request had already crossed when the core reset came, or
+  which the core sees while in reset or still up when its reset ends, is
+  answered by the core with ``apb_pslverr`` high and no effect, with the usual
+  latency. ``clk`` must keep running during a core reset;
+* an APB write that a core reset interrupts therefore either takes effect
+  completely and ends without error, or has no effect and ends with
+  ``apb_pslverr``; it never does both, and never writes part of a descriptor;
+* the staged low words of the descriptors are cleared as well, so a
+  ``DESCn_HI`` write after a core reset with no new ``DESCn_LO`` write
+  commits a base whose low word is 0.
 
 APB reset (``apb_presetn``):
 
