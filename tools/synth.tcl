@@ -48,7 +48,8 @@ read_sdc -read_dir /opt/signoff $sdc_file
 # clock gates that reset or test hold open would otherwise go
 set_dont_touch [get_cells -hierarchical -filter "ref_name == ICGx1_ASAP7_75t_SL"]
 
-synthesize -effort $synth_effort
+# inner stages guide the equivalence proof and leave the netlist as it is
+synthesize -effort $synth_effort -stages $synth_dir/stages
 
 file mkdir $synth_dir
 report_results > $synth_dir/results.txt
