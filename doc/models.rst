@@ -1,0 +1,313 @@
+Protocol models
+===============
+
+The tag array, victim allocation, holds, TRF admission and entry assignment,
+the flush for replays, trilinear's pair of entries and the fills form a
+protocol whose state is read in one stage of the cache pipeline and written in
+a later one. The APB crossing and the L2 port carry messages across clock and
+reset domains. Both are checked as Murphi models in ``model/`` before their
+RTL is written. ``make model`` generates a verifier from each model with
+rumur, compiles it with ``-O2 -mcx16`` and runs it. The generated C and the
+verifiers go to ``build/model/`` and are not kept.
+
+A run fails on an assertion, on an invariant, on a read of an undefined field,
+on a liveness property that does not hold, and on a deadlock, which is a state
+whose every transition leads back to itself. A run that is killed at the
+five-minute limit of the Makefile also fails.
+
+Pipeline model
+--------------
+
+``model/pipeline.m`` advances the cache pipeline by one core clock cycle per
+transition. Every stage register is a state variable and every stage acts on
+the registered state of the previous cycle.
+
+.. list-table:: Pipeline model contents
+   :header-rows: 1
+
+   * - part
+     - modelled as
+   * - IN
+     - three-deep queue that keeps a request until its last pass is admitted,
+       with the number of passes sent and admitted
+   * - AG1, AG2
+     - pass registers (new pass, or replay of an entry); the footprint is not
+       computed
+   * - MG
+     - fill bubbles first, then replays, then new passes; admission into free
+       entries; trilinear takes two entries at pass one; no admission while
+       an entry has a no-victim miss; flush of unadmitted passes and rewind of
+       IN when a replay is ready and the pass at MG cannot be admitted
+   * - TA
+     - registers the victim candidates (not pending, not held)
+   * - TG
+     - compare, hit, pending, allocation of round-robin victims among the
+       registered candidates, hold rebuild, no-victim flag, served mask
+   * - SA, SD
+     - data array read of the hit tags, and fill beat write in a bubble
+   * - XB
+     - entry write; stalls the window pipeline while the entry still holds
+       an earlier pass whose last lane read is not issued
+   * - lanes
+     - one command a cycle, two halves a pass, pass-one results written into
+       the second entry, the two-deep pass-one register, LANE_LOAD_FIRST for a
+       delayed pass two, credit towards the result port
+   * - L2
+     - each allocated slot has an outstanding request, and beats return in any
+       order at any cycle through the fill register
+
+A TRF entry is split into the fields that MG and TG use for its newest pass
+(needed, served, hold, no-victim, role) and the fields that XB and the lanes
+use for the pass whose texels it holds (quad, role, partner, complete, lane
+progress). MG may give an entry to a new pass once every texel of the earlier
+pass has been found, and XB then waits for that pass's last lane read. Each
+accepted quad carries a ghost identity, which lets the model check the tag of
+every result and the origin of every pass-one result.
+
+.. list-table:: Pipeline model sizes
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - TRF entries
+     - 3
+   * - tags
+     - 3
+   * - distinct tiles
+     - 4
+   * - tiles a window
+     - 1 or 2 (pass two of a trilinear quad: 1)
+   * - windows a round
+     - 1
+   * - fill beats a tile
+     - 1
+   * - quads in flight (ghost identities)
+     - 2
+   * - lane stages
+     - 1
+   * - result port depth
+     - 1
+
+The model checks the following properties.
+
+* No held or pending tag is chosen as a victim. A tag counts as held while
+  any entry waits for it and while a window reads it at SA.
+* A fill beat is written only into a slot that awaits it, for the tile that
+  the slot holds.
+* Every hit reads a slot whose data belongs to one of the window's tiles and
+  has all its beats written.
+* A lane reads only an entry whose texels all belong to the lane command's
+  quad and are all written.
+* A pass two is lerped with its own quad's pass-one results, whether they come
+  from the lanes' register or from LANE_LOAD_FIRST.
+* A result leaves only for a quad in flight, and the result port never
+  overflows.
+* No reachable state is a deadlock, so every accepted quad can go on towards
+  its result.
+
+Message model
+-------------
+
+``model/messages.m`` interleaves the edges of ``apb_pclk`` and ``clk`` with the
+assertion and release of ``apb_presetn`` and ``rst_n``. The core clock is
+taken to be at least as fast as ``apb_pclk``, so at least one ``clk`` edge
+falls between two ``apb_pclk`` edges. Both raw resets assert at any point and
+are released through two edges of their own clock.
+
+The APB side holds the master (setup, access, completion) and the slave, which
+raises the request only after the synchronized acknowledge is low, answers
+PSLVERR at once when the core-in-reset flag is set before the request is
+raised, and withdraws an unacknowledged request with PSLVERR when the flag
+rises during the transfer. The flag is set as soon as the core domain enters
+reset and is cleared three ``apb_pclk`` edges after the core domain has left
+it. The core side holds the request synchronizer, the detector (which leaves
+reset as "request already seen") and the acknowledge. Address and data stay in
+the APB domain, so the core writes whatever transfer the APB registers hold
+when it acts. The core side also allocates tags, sends tile requests, and
+accepts fill beats, and the L2 side serves the requests. The L2 side resets
+with the core, and its reset synchronizer may release later than the core's.
+
+.. list-table:: Message model sizes
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - APB transfer identities
+     - 3 (writes only)
+   * - resets of each domain
+     - at most 1
+   * - tag slots on the L2 port
+     - 1
+   * - tiles
+     - 2
+   * - fill beats a tile
+     - 2
+
+The model checks the following properties.
+
+* A write takes effect at most once.
+* A write answered with PSLVERR leaves no value behind, and the core never
+  acts on a request that was already answered with PSLVERR.
+* A write answered OKAY has taken effect.
+* The acknowledge that ends a transfer is the one the core gave for that
+  transfer.
+* The core acts only while its acknowledge is low.
+* A fill beat that is accepted for a pending slot belongs to the tile that the
+  slot requested, and a tile request is sent only for an ID that the L2 side
+  is not serving.
+* From every reachable state the APB master can return to idle and every
+  pending tag can be filled.
+
+Results
+-------
+
+The figures below come from ``make model`` with four verifier threads.
+
+.. list-table:: Model runs
+   :header-rows: 1
+
+   * - model
+     - states
+     - rules fired
+     - time
+     - result
+   * - pipeline
+     - 3,764,624
+     - 5,380,520
+     - 55 s
+     - no error, no deadlock
+   * - messages
+     - 267,606
+     - 4,164,283
+     - 9 s
+     - no error, both liveness properties hold
+
+The whole ``make model`` run took 1 minute 27 seconds, including generation
+and compilation.
+
+What the models leave out
+-------------------------
+
+The pipeline model was first written with three quads in flight, two fill
+beats a tile, three lane stages, a two-deep result port and a liveness
+property. That configuration had not finished after five minutes (more than
+ten million states), so it was cut down to the sizes given above. The cut
+leaves out the following.
+
+* Two quads are in flight at a time. The model still fills all three entries
+  (a trilinear quad and a bilinear quad) and blocks a new pass on an entry or
+  on the no-victim rule, but it never has three quads waiting behind a full
+  TRF with IN full.
+* A tile arrives in one beat, so no slot is ever partly filled.
+* The lanes are one stage deep, so pass-one results reach the second entry one
+  cycle after their lane command.
+* A round is a single window, and pass two of a trilinear quad touches a
+  single tile.
+* Every-quad-returns is checked as freedom from deadlock (rumur's stuttering
+  check) instead of as a liveness property, because the liveness proof over
+  the cut model took longer than five minutes. A livelock, in which passes
+  keep replaying without any quad returning, is therefore not checked.
+
+Neither model contains data values, coordinates, wrap, the merge of texels
+into windows, the crossbar, descriptors or the counters. The message model
+carries writes only (a read uses the same handshake), one tag slot on the L2
+port, and one reset of each domain in every run. Its synchronizers take a
+new value at every edge of their clock, so metastability that adds a cycle of
+delay is covered only by the free interleaving of the two clocks.
+
+Findings and decisions
+----------------------
+
+Each item below is a rule that the RTL must follow. The first four were
+found as counterexamples (listed in the next section) and fixed in the models.
+The others were decided while writing the models.
+
+#. TG masks, besides the previous cycle's allocations, every tag that the
+   previous window looked up. TA registers its candidates while that window
+   is still in TG, so a tile that it hits is not yet seen as held.
+#. A TRF entry that holds a trilinear pass two is given to a new pass only
+   after its last lane read is issued. Any other entry can be given as soon as
+   every texel of its pass has been found, and XB then stalls until the old
+   pass's last lane read is issued. A new quad's pass one would otherwise
+   write its results into the entry before the old pass two has read its own.
+#. The merge stage flushes the unadmitted passes when the pass at MG cannot be
+   admitted and a replay is either ready or already in AG1 or AG2.
+#. The request synchronizer on the core side is not cleared by the core
+   reset. If it is cleared, the detector sees the request low after reset,
+   re-arms, and then acts on the request that was raised before the reset,
+   after the APB side has already answered it with PSLVERR. A cleared
+   acknowledge synchronizer on the APB side was checked as well and is
+   harmless (234,199 states, no error).
+#. A TRF entry keeps two sets of control fields. MG and TG use the needed,
+   served, hold and no-victim fields of the newest pass. The quad tag, role,
+   partner entry and lane progress are written at XB and belong to the pass
+   whose texels the entry holds.
+#. A tag's pending bit for a beat is cleared when the beat is written in the
+   SA cycle of its bubble, not when the fill register takes it.
+#. A hit tile stays protected from eviction until its SA read, because the
+   data leaves the array in that cycle.
+#. TG rebuilds an entry's hold vector and no-victim flag from each round's
+   look-up.
+#. Pass two of a trilinear quad obeys the no-victim rule like a new pass and
+   is flushed with the other unadmitted passes.
+#. Pass two goes to the lanes without LANE_LOAD_FIRST only when no other lane
+   command has been issued since its pass one's last half. After
+   LANE_LOAD_FIRST, pass two's two halves follow at once, because the loaded
+   results sit in the lanes' register.
+#. The core-in-reset flag is set as soon as the core domain enters reset and
+   is cleared three ``apb_pclk`` edges after the core domain has left it. A
+   flag that is only sampled and stretched can miss a core reset that is
+   shorter than an ``apb_pclk`` period.
+#. A transfer that an APB reset abandons may still take effect, because the
+   core can act on the request that is already in its synchronizer. The rule
+   that the core never acts on a withdrawn request holds for a PSLVERR
+   withdrawal, where the core is in reset.
+
+Counterexamples as bench tests
+------------------------------
+
+Traces are cycle by cycle. Each test is run against the reference model and
+must end with every accepted quad returned exactly once with its own tag.
+
+.. list-table:: Tests from counterexamples
+   :header-rows: 1
+
+   * - test
+     - found by
+     - stimulus
+     - expected
+   * - victim_after_hit
+     - pipeline model, 27 steps: pass two missed one cycle behind its pass
+       one, which had hit the tag at the round-robin pointer, and evicted that
+       tag during the SA read
+     - make every tag valid and complete with the round-robin pointer on a
+       tag that the next quad hits, then send a quad that hits that tag and,
+       right behind it, a quad that misses
+     - the miss takes another slot, the bench's check that no victim is held
+       or was looked up in the previous cycle holds, and the hit tile is not
+       requested again
+   * - second_entry_reuse
+     - pipeline model, 37 steps: trilinear quad A (pass one missing, pass two
+       hitting) gave its pass-two entry to trilinear quad B, whose pass-one
+       results were then lerped into A's pass two
+     - trilinear quad A whose pass one misses and pass two hits, followed at
+       once by trilinear quad B that hits in both passes
+     - A's result matches the reference model and carries A's tag, and B
+       returns
+   * - flush_with_replay_in_flight
+     - pipeline model, 36 steps (deadlock): a trilinear quad waited at MG for
+       two entries while the replay that would free one sat in AG2 behind it
+     - fill the TRF with missed quads so that a following trilinear quad
+       cannot get two entries, leave IN otherwise empty, then return the
+       missing fill
+     - the waiting quad is flushed, the replay completes and every quad
+       returns
+   * - apb_write_across_core_reset
+     - message model, 15 steps: a core reset shorter than one ``apb_pclk``
+       period right after the request was raised, then the core acted on that
+       request after the APB side had answered PSLVERR
+     - APB write to a DESCn_HI register, core reset pulse shorter than one
+       ``apb_pclk`` period just after the APB side raises its request, then
+       another write in the first APB cycle after the flag falls
+     - the first write ends with PSLVERR and leaves the descriptor at its
+       reset value, the second ends OKAY and takes effect once
