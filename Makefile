@@ -1,0 +1,34 @@
+SIGNOFF_CONFIG := signoff/genista_tex.toml
+SIGNOFF_CORES := 8
+
+include tools/tools.mk
+include flow/flow.mk
+-include tools/eqcheck.mk
+-include flow/backend.mk
+
+.PHONY: test ci-function ci-early check-cases model reference signoff
+
+# continuous integration
+test: ci-function ci-flow equivalence ci-early floorplan-cases check-cases
+
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out build/signoff/function
+
+ci-early: $(FLOW_DIR)/2_global_place.def
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(FLOW_DIR)/2_global_place.def
+
+# own checks on their recorded cases
+check-cases:
+	python3 scripts/check_cells.py tests/cases/cells/good.def
+	python3 scripts/check_cells.py tests/cases/cells/good.v
+
+# reference model and protocol models
+reference:
+	python3 -m unittest discover -s model -p 'test_*.py'
+
+model:
+	$(MAKE) -C model
+
+# whole sign-off of the routed block
+signoff:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)

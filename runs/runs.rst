@@ -1,0 +1,61 @@
+Runs
+====
+
+Each row is one run of the flow or of the sign-off command. Timing is at SS
+(0.63 V, 100 C) with 5% OCV and 28 ps setup uncertainty; placed timing uses
+ideal clocks and placement parasitics. Cell area excludes the SRAMs. A dash
+means the run did not reach that stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - GR overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - r01
+     - TRF depth 4 and 5
+     - synthesis
+     - -213 (estimate)
+     - --
+     - --
+     - --
+     - --
+     - 7,613 / 8,122
+     - r01_trial_synthesis.rst
+   * - r02
+     - TRF depth 4
+     - detailed placement
+     - 0 (+1.7)
+     - 0
+     - +7.2
+     - 23 edges, one track each
+     - --
+     - 8,518 with scan
+     - r02_first_placement.rst
+   * - r03
+     - TRF depth 5, commit f377468
+     - detailed placement
+     - -26.2
+     - -60.7
+     - +6.5
+     - --
+     - --
+     - 9,473 placed
+     - r02_first_placement.rst
+   * - r04
+     - commit c055acc
+     - bench (lock, design, bench)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - r04_first_bench.rst
