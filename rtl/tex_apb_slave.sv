@@ -88,11 +88,9 @@ module tex_apb_slave (
   assign request_allowed = !acknowledge_sync & apb_settle[2];
 
   // address decode
-  logic       setup;
   logic [4:0] index;
   logic       decode_error;
 
-  assign setup        = psel & !penable;
   assign index        = paddr[6:2];
   assign decode_error = (paddr[11:7] != '0) | (index > LAST_INDEX) | (pwrite & (index >= FIRST_READ_ONLY));
 
@@ -101,7 +99,9 @@ module tex_apb_slave (
   logic reject;
   logic raise;
 
-  assign accept = (apb_state == APB_IDLE && setup) || apb_state == APB_PENDING;
+  // a transfer is also taken up in its access phase, because its setup phase
+  // can fall in the last cycles of an apb reset, before this logic has left it
+  assign accept = (apb_state == APB_IDLE && psel) || apb_state == APB_PENDING;
   assign reject = accept & (decode_error | core_in_reset);
   assign raise  = accept & !reject & request_allowed;
 
