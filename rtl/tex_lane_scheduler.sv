@@ -112,6 +112,9 @@ module tex_lane_scheduler
   // entries whose last read comes before a pass admitted now reaches XB.
   // a new pass writes its entry five cycles on, so the staged job must start
   // within two cycles (three commands of a delayed pass two: within one).
+  // the staged job frees no entry that the active job still reads, because
+  // the one generation bit cannot tell the active job from a second new
+  // occupant.
   always_comb begin
     for (int e = 0; e < TRF_DEPTH; e++) begin
       logic [2:0] wait_cycles;
@@ -122,7 +125,8 @@ module tex_lane_scheduler
 
       reader_clear[e] = (active_busy && active_entry == ENTRY_W'(e) && active_generation == generation[e]) ||
                         (stage_valid && stage_entry == ENTRY_W'(e) && stage_generation == generation[e] &&
-                         (stage_granted || grant) && in_time);
+                         (stage_granted || grant) && in_time &&
+                         !(active_busy && active_entry == ENTRY_W'(e)));
     end
   end
 
