@@ -46,11 +46,16 @@ module tex_fill (
   end
 
   // beat register
+  // every offered beat is loaded, so the fill id reaches only the full flag and never the
+  // gate enable, whose clock arrives early; a dropped beat leaves the register not full
   logic beat_clk;
+  logic take;
+
+  assign take = l2_fill_valid & l2_fill_ready;
 
   tex_clock_gate u_beat_gate (
     .clk         (clk),
-    .enable      (keep),
+    .enable      (take),
     .test_enable (test_en),
     .gated_clk   (beat_clk)
   );
