@@ -3,8 +3,9 @@ SIGNOFF_CORES := 8
 
 include tools/tools.mk
 include flow/flow.mk
--include tools/eqcheck.mk
--include flow/backend.mk
+include tools/eqcheck.mk
+include tools/backend.mk
+include flow/backend.mk
 
 .PHONY: test ci-function ci-early check-cases model reference signoff
 

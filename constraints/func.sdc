@@ -48,8 +48,12 @@ set_output_delay {*}$apb_clock -max 2500 $apb_outputs
 set_output_delay {*}$apb_clock -min 0 $apb_outputs
 
 # reset and scan pins have no outside budget in functional mode
-set_input_delay {*}$core_clock 0 [get_ports {rst_n scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set_input_delay {*}$apb_clock 0 [get_ports {apb_presetn scan_in[7]}]
+# the resets are asynchronous, so their zero delay counts from the clock edge and not from
+# the mean arrival, which their max-delay bound below would add again
+set_input_delay -clock clk 0 [get_ports rst_n]
+set_input_delay -clock apb_pclk 0 [get_ports apb_presetn]
+set_input_delay {*}$core_clock 0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_input_delay {*}$apb_clock 0 [get_ports {scan_in[7]}]
 set_output_delay {*}$core_clock 0 [get_ports {scan_out[*]}]
 
 # clock crossings

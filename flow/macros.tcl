@@ -16,12 +16,12 @@ set sram_height [expr {[[$db findMaster $sram_master] getHeight] / double($dbu)}
 set sram_block_width [expr {2 * $sram_width + $sram_channel}]
 set sram_west [expr {$core_left + [snap [expr {($die_width - $sram_block_width) / 2.0 - $core_left}] $site_width]}]
 set sram_east [expr {$sram_west + $sram_width + $sram_channel}]
-set sram_top [expr {$core_bottom + 4 * $sram_height}]
+set sram_top [expr {$core_bottom + 4 * $sram_height + 3 * 1.08}]
 
 # the west column is mirrored, so the pins of both columns (all on the left edge, M4) face the channel
 for {set index 0} {$index < 8} {incr index} {
   set name [lindex $srams $index]
-  set y [expr {$core_bottom + ($index / 2) * $sram_height}]
+  set y [expr {$core_bottom + ($index / 2) * ($sram_height + 1.08)}]
   if {$index % 2 == 0} {
     place_macro -macro_name $name -location [list $sram_west $y] -orientation MY
   } else {

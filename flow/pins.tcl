@@ -18,6 +18,6 @@ set_io_pin_constraint -pin_names [port_names {apb_* scan_* test_mode rst_n}] \
 
 # the clock enters at the southeast corner
 place_pin -pin_name clk -layer $pin_layer_vertical -pin_size {0.024 0.4} \
-  -location [list [expr {$die_width - 1.0}] 0.2]
+  -location [list [expr {0.012 + round(($die_width - 1.0 - 0.012) / 0.048) * 0.048}] 0.2]
 
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 2 -min_distance_in_tracks

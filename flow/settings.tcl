@@ -62,7 +62,7 @@ set ground_net VSS
 
 # routing
 set signal_layers M2-M7
-set clock_layers M4-M7
+set clock_layers M6-M7
 
 # placement
 set place_density 0.62

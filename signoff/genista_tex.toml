@@ -121,3 +121,8 @@ name = "equivalence_swapped_gate"
 build = "make equivalence-inputs && sed -i '0,/AND2x2_ASAP7_75t_L /s//OR2x2_ASAP7_75t_L /' build/equivalence/inputs/netlist.v"
 command = "make equivalence"
 says = "the placed netlist differs from the RTL"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_latch"]
+reason = "lockup latch between the apb_pclk head of scan chain 7 and its clk part"

@@ -1,0 +1,62 @@
+BACKEND_SETUP := $(FLOW_SETUP) flow/backend_setup.tcl flow/backend.mk tools/backend.mk
+
+SCAN_INPUTS := $(FLOW_DIR)/3_place.odb $(FLOW_SETUP) flow/scan_stitch.tcl flow/backend.mk tools/backend.mk
+CTS_INPUTS := $(FLOW_DIR)/4_scan.odb $(BACKEND_SETUP) flow/cts.tcl
+ROUTE_INPUTS := $(FLOW_DIR)/5_cts.odb $(BACKEND_SETUP) flow/route.tcl
+FINISH_INPUTS := $(FLOW_DIR)/6_route.odb $(BACKEND_SETUP) flow/finish.tcl
+ECO_INPUTS := $(FLOW_DIR)/7_final.odb $(FLOW_DIR)/7_final.spef $(BACKEND_SETUP) flow/eco.tcl
+
+.PHONY: scan cts route finish eco gds scan_shift
+
+# backend_stage: log name, command, script
+define backend_stage
+	@mkdir -p $(FLOW_DIR)
+	$(2) $(3) > $(FLOW_DIR)/$(1).log 2>&1 || { tail -n 30 $(FLOW_DIR)/$(1).log; exit 1; }
+endef
+
+# scan chains, stitched by location
+$(FLOW_DIR)/scan.sums: $(SCAN_INPUTS)
+$(FLOW_DIR)/4_scan.odb $(FLOW_DIR)/4_scan.v $(FLOW_DIR)/scan_chains.txt &: $(FLOW_DIR)/scan.sums
+	$(call backend_stage,scan_stitch,$(BACKEND_COMMAND),flow/scan_stitch.tcl)
+
+scan: $(FLOW_DIR)/4_scan.odb
+	$(SCAN_SHIFT_COMMAND) $(FLOW_DIR)/4_scan.v $(FLOW_DIR)/scan_chains.txt
+
+# clock tree and timing repair
+$(FLOW_DIR)/cts.sums: $(CTS_INPUTS)
+$(FLOW_DIR)/5_cts.odb $(FLOW_DIR)/5_cts.def &: $(FLOW_DIR)/cts.sums
+	$(call backend_stage,cts,$(BACKEND_COMMAND),flow/cts.tcl)
+	DEF=$(FLOW_DIR)/5_cts.def openroad -no_init -no_splash -exit scripts/clock_tree.tcl > $(FLOW_DIR)/clock_tree.log 2>&1; \
+	  tail -n 2 $(FLOW_DIR)/clock_tree.log
+
+cts: $(FLOW_DIR)/5_cts.odb
+
+# global and detailed routing
+$(FLOW_DIR)/route.sums: $(ROUTE_INPUTS)
+$(FLOW_DIR)/6_route.odb $(FLOW_DIR)/6_route.def &: $(FLOW_DIR)/route.sums
+	$(call backend_stage,route,$(ROUTE_COMMAND),flow/route.tcl)
+
+route: $(FLOW_DIR)/6_route.odb
+
+# fill, final checks and timing
+$(FLOW_DIR)/finish.sums: $(FINISH_INPUTS)
+$(FLOW_DIR)/7_final.odb $(FLOW_DIR)/7_final.def $(FLOW_DIR)/7_final.v $(FLOW_DIR)/7_final.spef &: $(FLOW_DIR)/finish.sums
+	$(call backend_stage,finish,$(BACKEND_COMMAND),flow/finish.tcl)
+
+finish: $(FLOW_DIR)/7_final.def
+
+scan_shift: $(FLOW_DIR)/final.v
+	$(SCAN_SHIFT_COMMAND) $(FLOW_DIR)/final.v $(FLOW_DIR)/scan_chains.txt
+
+# layout stream
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def flow/gds.py
+	$(PYTHON_EXE) flow/gds.py $< $@
+
+gds: $(FLOW_DIR)/final.gds
+
+# timing round on the routed database
+$(FLOW_DIR)/eco.sums: $(ECO_INPUTS)
+$(FLOW_DIR)/8_eco.odb $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v $(FLOW_DIR)/final.spef &: $(FLOW_DIR)/eco.sums
+	$(call backend_stage,eco,$(ROUTE_COMMAND),flow/eco.tcl)
+
+eco: $(FLOW_DIR)/8_eco.odb

@@ -1,0 +1,60 @@
+source flow/settings.tcl
+source flow/backend_setup.tcl
+
+read_db $build_dir/7_final.odb
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+set report_dir $build_dir/reports
+file mkdir $report_dir
+
+# extracted wires of the routed layout at both corners
+read_spef -corner slow $build_dir/7_final.spef
+read_spef -corner fast $build_dir/7_final.spef
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_worst_slack -min -digits 1
+
+# repair
+# cells that stand are locked, so that only new and resized cells move in legalization
+remove_fillers
+set standing {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend standing $inst
+  }
+}
+global_route -start_incremental
+repair_timing -setup
+set hold_margin 5
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+foreach inst $standing {
+  $inst setPlacementStatus PLACED
+}
+global_route -end_incremental
+
+# route the changes
+set route_threads 8
+set_thread_count $route_threads
+detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
+set_thread_count $thread_count
+
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+global_connect
+check_placement -verbose
+
+write_db $build_dir/8_eco.odb
+write_def $build_dir/final.def
+write_verilog -remove_cells {TAPCELL* FILLER*} $build_dir/final.v
+
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/final.spef
+read_spef -corner slow $build_dir/final.spef
+read_spef -corner fast $build_dir/final.spef
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_worst_slack -min -digits 1
