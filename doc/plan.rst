@@ -137,16 +137,22 @@ Pipeline
    * - XB
      - 9
      - 16 sources into 9 window ports into 16 texel slots of the entry
+   * - LR
+     - 10
+     - each lane reads its pixel's four texels (128 bits) into a register
    * - L1, L2, L3
-     - 10 to 13
+     - 11 to 13
      - two pixels a cycle: horizontal lerps, vertical lerp, trilinear lerp
    * - OUT
-     - 14
-     - result register and queue
+     - 14 and 15
+     - the second pixel pair follows the first by a cycle; the result queue
+       presents the quad
 
-A quad that needs four windows keeps MG three cycles longer and returns in
-17 cycles, one inside the 18 allowed. No further stage can be added on the
-hit path.
+The register file read and a lerp do not fit one 0.938 ns stage at SS, so the
+lanes read in a stage of their own (LR). That is the one stage the latency
+budget allowed: a hitting one-window quad returns in 15 cycles, and one that
+needs four windows keeps MG three cycles longer and returns in 18, the limit.
+No further stage can be added on the hit path.
 
 Throughput on hits is set by the lanes. Two lanes take one pixel a cycle each,
 so a bilinear or point quad takes two cycles and a trilinear quad four (two
@@ -178,17 +184,39 @@ Misses, holds and replays
 
 A window that misses allocates victims in the tag stage, in the same cycle as
 the look-up, so the next window already sees the tile as pending. A victim is
-a tag that is valid or empty, not pending and held by no TRF entry. The tag
-stage picks victims among eight round-robin candidates that TA registered,
-masking the allocations of the cycle before, so the one-cycle loop holds only
-the compare, the pick and the tag write.
+a tag that is valid or empty, not pending and held by no TRF entry. The 32
+tags form eight groups of four, each with its own round-robin pointer, and TA
+registers one candidate from each group. The tag stage masks the allocations
+of the cycle before, the held tags and the tags that this window hits, and
+serves each of the window's four tiles from a fixed pair of groups, a pairing
+that rotates on every look-up. The one-cycle loop then holds only the compare,
+the pick and the tag write, and the tag write data never wait for the
+compare. The cost is that a miss can find no victim in its pair of groups
+while other groups have one; it is then retried when its entry replays.
 
-The entry records the tiles it waits for in its hold vector from the look-up
+A tile that a window hits is read at SA, one cycle after the look-up, and is
+not held. It could be chosen as a victim by the next window, but its new
+contents can only be written by a fill, which needs at least eight cycles
+from the allocation (L2 request, fill beat, fill register, bubble, TA, TG,
+SA), so the read always sees the old data.
+
+An entry moves from free to look-up when a pass is admitted, to done when
+every needed texel has been served, or to miss at the end of a round with
+texels still unserved; a missed entry replays, and a done entry is freed
+after its last lane read. A done entry may be given to a new pass early, when
+its last lane read is scheduled before the new pass reaches XB, but an entry
+that holds a trilinear pass two, or whose lane commands are still going out,
+is given away only after its last lane read has been issued. The entry
+records the tiles it waits for in its hold vector from the look-up
 on, so none of them can be evicted. When every held tile has its four beats
 written, the entry replays ahead of new passes: its stored request runs
 through AG1 and AG2 again and only the unserved texels are looked up. A ready
-replay that finds new passes in AG1 to MG that cannot be admitted flushes them;
-the request queue still holds them and sends them again. While an entry has a
+replay, or one already on its way through AG1 and AG2, that finds new passes
+in AG1 to MG that cannot be admitted flushes them; the request queue still
+holds them and sends them again. A trilinear request whose pass one was
+admitted is sent again as its pass two only. The request queue copies the
+descriptor when it takes the request, so a pass sent again never reads a
+rewritten slot. While an entry has a
 miss that found no victim, no new pass is admitted, so the victim it needs is
 released by the entries already admitted.
 
@@ -232,7 +260,9 @@ Floorplan
 Data flows west to east along the north half of the die and back west along
 the south half. Address generation and the merge stage sit in the northwest
 beside the request pins on the west edge. The eight SRAMs stand in two
-columns of four against the south core edge in the middle of the die. Their
+columns of four against the south core edge in the middle of the die, 1.08 um
+apart within a column, so the router reaches the pins at the bottom edge of
+each upper macro. Their
 pins are all on one edge, so the west column is mirrored and both columns face
 a central channel, which holds the capture registers and the crossbar. The
 SRAM block is about 90 um tall with its halos, which leaves a strip of about
@@ -250,7 +280,9 @@ Clock tree
 northwest, are about 290 um of wire away. The insertion budget is about
 160 ps of trunk, 35 ps of root buffer, 70 ps of clock gate and 90 ps of leaf
 buffers and wire, which is 355 ps in LVT against the 350 ps limit, so clock
-buffers and gates are SLVT, bringing it near 300 ps. Skew is held within
+buffers and gates are SLVT, bringing it near 300 ps. The trunk runs on M6
+(south) and M7 (north) at 0.16 um width with double spacing, because these
+layers allow no width between 0.032 and 0.16 um. Skew is held within
 80 ps. SRAM clock pins hang on the register tree, not on a separate macro
 tree.
 
