@@ -6,6 +6,7 @@ include flow/flow.mk
 include tools/eqcheck.mk
 include tools/backend.mk
 include flow/backend.mk
+include flow/views.mk
 
 .PHONY: test ci-function ci-early check-cases model reference signoff
 

@@ -1,0 +1,12 @@
+source flow/settings.tcl
+
+read_lef $tech_lef
+foreach lef $cell_lefs {
+  read_lef $lef
+}
+read_lef $sram_lef
+read_db $build_dir/8_eco.odb
+
+set views_dir build/views
+file mkdir $views_dir
+write_abstract_lef $views_dir/$design.lef
