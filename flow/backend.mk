@@ -6,7 +6,7 @@ ROUTE_INPUTS := $(FLOW_DIR)/5_cts.odb $(BACKEND_SETUP) flow/route.tcl
 FINISH_INPUTS := $(FLOW_DIR)/6_route.odb $(BACKEND_SETUP) flow/finish.tcl
 ECO_INPUTS := $(FLOW_DIR)/7_final.odb $(FLOW_DIR)/7_final.spef $(BACKEND_SETUP) flow/eco.tcl
 
-.PHONY: scan cts route finish eco gds scan_shift
+.PHONY: scan cts route finish eco gds scan_shift final_picture
 
 # backend_stage: log name, command, script
 define backend_stage
@@ -60,3 +60,11 @@ $(FLOW_DIR)/8_eco.odb $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v $(FLOW_DIR)/fina
 	$(call backend_stage,eco,$(ROUTE_COMMAND),flow/eco.tcl)
 
 eco: $(FLOW_DIR)/8_eco.odb
+
+# picture of the final layout
+$(FLOW_DIR)/genista_tex_final.png: $(FLOW_DIR)/final.def flow/picture.tcl
+	PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE_FILE=$(FLOW_DIR)/final_full.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -gui -exit flow/picture.tcl > $(FLOW_DIR)/picture_final.log 2>&1
+	convert $(FLOW_DIR)/final_full.png -resize 560x -colors 32 $@
+
+final_picture: $(FLOW_DIR)/genista_tex_final.png
