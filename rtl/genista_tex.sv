@@ -168,6 +168,7 @@ module genista_tex
 
   // crossbar, texel register file, filter lanes and result port
   logic res_valid_int;
+  logic datapath_busy;
 
   tex_datapath #(
     .TRF_DEPTH (TRF_DEPTH)
@@ -182,13 +183,14 @@ module genista_tex
     .lane_write (lane_write),
     .res_valid  (res_valid_int),
     .res_ready  (sc_res_ready),
-    .res_data   (sc_res_data)
+    .res_data   (sc_res_data),
+    .busy       (datapath_busy)
   );
 
   // configuration registers and counters
   logic busy;
 
-  assign busy = front_busy | control_busy | cache_busy;
+  assign busy = front_busy | control_busy | cache_busy | datapath_busy;
 
   tex_apb u_apb (
     .apb_pclk    (apb_pclk),

@@ -16,7 +16,8 @@ module tex_datapath
 
   output logic             res_valid,
   input  logic             res_ready,
-  output result_t          res_data
+  output result_t          res_data,
+  output logic             busy
 );
 
   typedef struct packed {
@@ -159,7 +160,8 @@ module tex_datapath
     .write_tag   (stage[3].tag),
     .res_valid   (res_valid),
     .res_ready   (res_ready),
-    .res_data    (res_data)
+    .res_data    (res_data),
+    .busy        (busy)
   );
 
 endmodule

@@ -17,7 +17,8 @@ module tex_result_port
 
   output logic             res_valid,
   input  logic             res_ready,
-  output result_t          res_data
+  output result_t          res_data,
+  output logic             busy
 );
 
   localparam int COUNT_W = $clog2(DEPTH + 1);
@@ -144,6 +145,9 @@ module tex_result_port
   end
 
   assign lane_ready = issue ? ready_issue : ready_idle;
+
+  // a quad counts from its first lane command until its result leaves
+  assign busy = pending != '0;
 
   assign res_valid      = complete[0];
   assign res_data.tag   = tag[0];
