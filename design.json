@@ -81,7 +81,8 @@
       "+test=edges",
       "+test=resets",
       "+test=review",
-      "+test=registers"
+      "+test=registers",
+      "+test=status"
     ]
   },
   "spec": "doc/interface.rst",

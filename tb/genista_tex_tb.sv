@@ -13,6 +13,7 @@ module genista_tex_tb;
   logic   apb_pclk = 1'b0;
   logic   rst_n = 1'b1;
   logic   apb_presetn = 1'b1;
+  logic   test_mode = 1'b0;
   longint cycle = 0;
   bit     reset_done = 1'b0;
 
@@ -81,7 +82,7 @@ module genista_tex_tb;
     .apb_pready    (apb_pready),
     .apb_pslverr   (apb_pslverr),
     .scan_en       (1'b0),
-    .test_mode     (1'b0),
+    .test_mode     (test_mode),
     .scan_in       (8'h00),
     .scan_out      (scan_out)
   );
@@ -136,6 +137,7 @@ module genista_tex_tb;
   logic [127:0] expected[256];
   logic [191:0] accepted_request[256];
   longint       accepted_cycle[256];
+  realtime      accepted_time[256];
   int           latency[256];
   int           next_tag = 0;
   int           in_flight_count = 0;
@@ -183,6 +185,7 @@ module genista_tex_tb;
     expected[tag] = sample_quad(l2.seed, shadow[request.slot], request);
     accepted_request[tag] = word;
     accepted_cycle[tag] = cycle;
+    accepted_time[tag] = $realtime;
     if (recording) begin
       recorded_requests.push_back(cycle);
     end
@@ -499,6 +502,7 @@ module genista_tex_tb;
       "resets":    test_resets();
       "review":    test_review();
       "registers": test_registers();
+      "status":    test_status();
       default:     fail($sformatf("unknown test %s", test_name));
     endcase
     wait_idle();

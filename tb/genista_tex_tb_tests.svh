@@ -101,6 +101,17 @@ function automatic real cycles_per_quad(int skip = 32);
   return real'(recorded_results[count - 1] - recorded_results[skip]) / real'(count - 1 - skip);
 endfunction
 
+// pixels side by side in one row of texels, so that the quad needs the given number of windows
+function automatic request_t row_quad(int slot, int windows, int x, int y, real fraction);
+  int columns[3][4] = '{'{0, 1, 5, 6}, '{0, 1, 5, 10}, '{0, 4, 8, 12}};
+  request_t request = make_quad(slot, FILTER_BILINEAR, 0.0, 0.0, 0.0, 0.0);
+  for (int p = 0; p < 4; p++) begin
+    request.u[p] = to_fixed(real'(x + columns[windows - 2][p]) + 0.5 + fraction);
+    request.v[p] = to_fixed(real'(y) + 0.5 + fraction);
+  end
+  return request;
+endfunction
+
 // bilinear quads over a level at the given texel step, to bring its tiles in
 task automatic warm_level(int slot, int level, int size, int step);
   for (int y = 0; y < size; y += step) begin
@@ -214,6 +225,12 @@ task automatic test_workload();
     isolated_latency(make_quad(0, FILTER_BILINEAR, 1.5 + real'(3 * i), 2.25 + real'(i), spacing, spacing), cycles);
     worst = max_int(worst, cycles);
   end
+  if (worst > 18) begin
+    fail($sformatf("hitting bilinear quad returned after %0d cycles", worst));
+  end
+  if (bilinear_rate > 2.01 || trilinear_rate > 4.01) begin
+    fail($sformatf("hit throughput: bilinear every %.3f cycles, trilinear every %.3f", bilinear_rate, trilinear_rate));
+  end
 
   read_counters(hits, misses);
   if (hits + misses == 0) begin
@@ -226,6 +243,25 @@ task automatic test_workload();
   $display("FIGURE workload_from_ns %.1f", from_ns);
   $display("FIGURE workload_to_ns %.1f", to_ns);
   $display("workload: %0d hits, %0d misses, %0d tile requests", hits, misses, l2.requests);
+
+  // bilinear quads of two, three and four windows in one row of texels
+  for (int windows = 2; windows <= 4; windows++) begin
+    real rate;
+    recorded_results.delete();
+    recorded_requests.delete();
+    recording = 1'b1;
+    for (int i = 0; i < 256; i++) begin
+      wait_queue_below(8);
+      issue(row_quad(0, windows, 1 + (5 * i) % 18, 1 + (7 * i) % 29, offsets[i % 4]));
+    end
+    wait_idle();
+    recording = 1'b0;
+    rate = cycles_per_quad();
+    $display("workload: %0d-window bilinear quads every %.3f cycles", windows, rate);
+    if (rate > real'(max_int(2, windows)) + 0.01) begin
+      fail($sformatf("%0d-window quads on hits every %.3f cycles, more than %0d", windows, rate, max_int(2, windows)));
+    end
+  end
 endtask
 
 // STATUS busy must be set when a quad was in flight through the whole read
@@ -668,6 +704,9 @@ task automatic test_resets();
   reset_on_handshake("fill");
   wait_idle();
 
+  test_mode_reset();
+  core_reset_after_apb_reset();
+
   // traffic after all of it
   write_descriptor(0, desc);
   write_descriptor(1, other);
@@ -923,4 +962,197 @@ task automatic test_registers();
   end
   apb_check(12'h004, descriptor_high(desc), "descriptor 0 after traffic");
   apb_check(ADDR_ID, ID_VALUE, "ID at the end");
+endtask
+
+// STATUS read once for each core edge, counted from the read's setup edge, on which a lone
+// hitting quad is taken. the core acts on each read at the same edge after its setup edge, so
+// the offsets that read busy form one run as long as the quad is in flight.
+task automatic busy_sweep(request_t request, output int run_length, output int residence);
+  string pattern = "";
+  int first = 0;
+  int last = 0;
+  int runs = 0;
+  bit previous = 1'b0;
+
+  run_length = 0;
+  residence = 0;
+  for (int offset = -30; offset <= 8; offset++) begin
+    logic [31:0] status;
+    bit error;
+    bit completed;
+    realtime setup_edge;
+    int tag;
+
+    wait_idle();
+    wait_cycles(12);
+    @(posedge apb_pclk);
+    setup_edge = $realtime + 7.0 * APB_PERIOD_NS;
+    tag = allocate_tag();
+    request.tag = 8'(tag);
+    fork
+      begin
+        repeat (6) @(posedge apb_pclk);
+        apb.transfer(1'b0, ADDR_STATUS, '0, status, error, completed);
+      end
+      begin
+        // pushed one edge ahead, since requests are driven at the falling edge
+        forever begin
+          @(posedge clk);
+          if ($floor(($realtime + period_ns - setup_edge) / period_ns) >= real'(offset)) begin
+            break;
+          end
+        end
+        request_queue.push_back(pack_request(request));
+      end
+    join
+    wait_idle();
+    if (!completed || error) begin
+      fail($sformatf("STATUS read: completed %b PSLVERR %b", completed, error));
+    end
+    if ($floor((accepted_time[tag] - setup_edge) / period_ns) != real'(offset)) begin
+      fail($sformatf("quad taken at %t, not on edge %0d after the setup edge at %t", accepted_time[tag], offset,
+                     setup_edge));
+    end
+    residence = max_int(residence, latency[tag]);
+    if (status[0] && !previous) begin
+      runs++;
+      first = offset;
+    end
+    if (status[0]) begin
+      last = offset;
+      run_length++;
+    end
+    previous = status[0];
+    pattern = {pattern, status[0] ? "1" : "0"};
+  end
+  $display("status: busy for offsets -30 to 8: %s, quad in flight %0d cycles", pattern, residence);
+  if (runs != 1 || first == -30 || last == 8) begin
+    fail($sformatf("STATUS busy over quad offsets -30 to 8 is not one run inside the sweep: %s", pattern));
+  end
+endtask
+
+task automatic test_status();
+  descriptor_t desc = make_descriptor(35'h0_0000_2400, 1'b0, 1'b0, 5, 5);
+  request_t quad = make_quad(0, FILTER_BILINEAR, 9.5, 10.25, 1.0, 1.0);
+  int run_length;
+  int residence;
+
+  set_traffic(100, 100, 100, 100, 2, 10, 0);
+  write_descriptor(0, desc);
+  issue(quad);
+  wait_idle();
+
+  // busy from the edge that takes a hitting quad to the edge that returns it
+  busy_sweep(quad, run_length, residence);
+  if (run_length < residence - 1 || run_length > residence + 2) begin
+    fail($sformatf("STATUS busy for %0d quad offsets, but the quad is in flight for %0d cycles", run_length,
+                   residence));
+  end
+
+  // a result held at the port keeps its quad in flight
+  result_ready_pct = 0;
+  issue(quad);
+  while (sc_res_valid !== 1'b1) begin
+    @(posedge clk);
+  end
+  wait_cycles(40);
+  apb_check(ADDR_STATUS, 32'h1, "STATUS with a result waiting at the port");
+  result_ready_pct = 100;
+  wait_idle();
+  wait_cycles(20);
+  apb_check(ADDR_STATUS, 32'h0, "STATUS when idle");
+endtask
+
+// core reset in test mode, with scan_en low
+task automatic test_mode_reset();
+  descriptor_t desc = make_descriptor(35'h0_0000_2400, 1'b0, 1'b0, 5, 5);
+  request_t quad = make_quad(0, FILTER_BILINEAR, 9.5, 10.25, 1.0, 1.0);
+  logic [31:0] hits;
+  logic [31:0] misses;
+  int taken_edge;
+
+  write_descriptor(0, desc);
+  write_descriptor(3, desc);
+  issue(make_quad(3, FILTER_BILINEAR, 20.5, 3.5, 1.0, 1.0));
+  wait_idle();
+  read_counters(hits, misses);
+  if (misses == 0) begin
+    fail("no miss counted before the test-mode reset");
+  end
+  @(negedge clk);
+  test_mode = 1'b1;
+  core_reset(4);
+  apb_check(12'h004, 32'h0, "descriptor 0 high word after a test-mode core reset");
+  apb_check(12'h018, 32'h0, "descriptor 3 low word after a test-mode core reset");
+  apb_check(12'h01C, 32'h0, "descriptor 3 high word after a test-mode core reset");
+  apb_check(ADDR_HIT_COUNT, 32'h0, "HIT_COUNT after a test-mode core reset");
+  apb_check(ADDR_MISS_COUNT, 32'h0, "MISS_COUNT after a test-mode core reset");
+
+  // the logic leaves a test-mode reset as the pin rises, so the first edge takes a waiting request
+  request_valid_pct = 0;
+  issue(quad);
+  @(posedge clk);
+  #(period_ns * 0.3);
+  rst_n = 1'b0;
+  drop_in_flight();
+  @(negedge clk);
+  if (sc_req_ready !== 1'b0 || sc_res_valid !== 1'b0 || l2_req_valid !== 1'b0 || l2_fill_ready !== 1'b0) begin
+    fail("ports not low in a test-mode core reset");
+  end
+  sc_req_data = request_queue.pop_front();
+  sc_req_valid = 1'b1;
+  repeat (4) @(posedge clk);
+  #(period_ns * 0.6);
+  rst_n = 1'b1;
+  taken_edge = 0;
+  while (!request_taken && taken_edge < 8) begin
+    @(posedge clk);
+    #(period_ns * 0.1);
+    taken_edge++;
+  end
+  $display("resets: request taken on edge %0d after a test-mode reset", taken_edge);
+  if (taken_edge != 1) begin
+    fail($sformatf("request taken on edge %0d after the raw reset rose in test mode, not on the first", taken_edge));
+  end
+  request_valid_pct = 100;
+  wait_idle();
+  settle_core_reset();
+  @(negedge clk);
+  test_mode = 1'b0;
+endtask
+
+// core reset while the first transfer after an APB reset waits to be raised
+task automatic core_reset_after_apb_reset();
+  logic [31:0] data;
+  bit error;
+  bit completed;
+
+  for (int k = 0; k < 7; k++) begin
+    @(posedge apb_pclk);
+    #(1.0);
+    apb_presetn = 1'b0;
+    repeat (3) @(posedge apb_pclk);
+    #(1.0);
+    apb_presetn = 1'b1;
+    fork
+      apb.transfer(1'b1, 12'h03C, 32'h0000_3301, data, error, completed);
+      begin
+        repeat (k) @(posedge apb_pclk);
+        #(1.1);
+        rst_n = 1'b0;
+        drop_in_flight();
+        repeat (8) @(posedge apb_pclk);
+        #(1.1);
+        rst_n = 1'b1;
+      end
+    join
+    $display("resets: core reset %0d APB cycles after an APB reset: completed %b PSLVERR %b", k, completed, error);
+    if (!completed) begin
+      fail("write after an APB reset cut off by a core reset");
+    end else if (k <= 2 && !error) begin
+      fail($sformatf("write ended without PSLVERR though the core reset came %0d APB cycles after the APB reset", k));
+    end
+    settle_core_reset();
+    apb_check(12'h03C, 32'h0, "descriptor 7 after a core reset");
+  end
 endtask

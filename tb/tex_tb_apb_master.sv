@@ -51,6 +51,9 @@ module tex_tb_apb_master (
     if (armed && presetn === 1'b0 && (pready !== 1'b0 || pslverr !== 1'b0)) begin
       fail("PREADY or PSLVERR not low while the APB domain is in reset");
     end
+    if (armed && presetn === 1'b1 && pready === 1'b1 && !(psel === 1'b1 && penable === 1'b1)) begin
+      fail("PREADY high outside an access phase");
+    end
   end
 
   // completed stays 0 when an APB reset or the time limit cuts the transfer off
