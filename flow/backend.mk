@@ -2,7 +2,8 @@ BACKEND_SETUP := $(FLOW_SETUP) flow/backend_setup.tcl flow/backend.mk tools/back
 
 SCAN_INPUTS := $(FLOW_DIR)/3_place.odb $(FLOW_SETUP) flow/scan_stitch.tcl flow/backend.mk tools/backend.mk
 CTS_INPUTS := $(FLOW_DIR)/4_scan.odb $(BACKEND_SETUP) flow/cts.tcl
-ROUTE_INPUTS := $(FLOW_DIR)/5_cts.odb $(BACKEND_SETUP) flow/route.tcl
+SHIFT_INPUTS := $(FLOW_DIR)/5_cts.odb $(BACKEND_SETUP) flow/shift_hold.tcl
+ROUTE_INPUTS := $(FLOW_DIR)/5_shift.odb $(BACKEND_SETUP) flow/route.tcl
 FINISH_INPUTS := $(FLOW_DIR)/6_route.odb $(BACKEND_SETUP) flow/finish.tcl
 ECO_INPUTS := $(FLOW_DIR)/7_final.odb $(FLOW_DIR)/7_final.spef $(BACKEND_SETUP) flow/eco.tcl
 
@@ -30,6 +31,11 @@ $(FLOW_DIR)/5_cts.odb $(FLOW_DIR)/5_cts.def &: $(FLOW_DIR)/cts.sums
 	  tail -n 2 $(FLOW_DIR)/clock_tree.log
 
 cts: $(FLOW_DIR)/5_cts.odb
+
+# hold repair in shift mode
+$(FLOW_DIR)/shift_hold.sums: $(SHIFT_INPUTS)
+$(FLOW_DIR)/5_shift.odb $(FLOW_DIR)/5_shift.def &: $(FLOW_DIR)/shift_hold.sums
+	$(call backend_stage,shift_hold,$(BACKEND_COMMAND),flow/shift_hold.tcl)
 
 # global and detailed routing
 $(FLOW_DIR)/route.sums: $(ROUTE_INPUTS)

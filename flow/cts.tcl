@@ -148,7 +148,7 @@ foreach sram $srams {
   }
   set leaf [lindex $nearest 1]
   set feed [[$leaf findITerm A] getNet]
-  set buffer [odb::dbInst_create $block [$db findMaster $sram_buffer] clock_sram_$sram_index]
+  set buffer [odb::dbInst_create $block [$db findMaster $sram_buffer] clock_sram_buffer_$sram_index]
   $buffer setLocation {*}[$leaf getLocation]
   $buffer setPlacementStatus PLACED
   set net [odb::dbNet_create $block clock_sram_$sram_index]

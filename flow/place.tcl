@@ -9,6 +9,9 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # electrical repair
 estimate_parasitics -placement
 buffer_ports
+# the core reset feeds only asynchronous clear pins and the test bypass, and port buffering
+# leaves it out with the clocks, so it gets its own buffer
+insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net rst_n -buffer_name rst_n_buffer -net_name rst_n_buffered
 repair_design
 
 # legal placement

@@ -1,7 +1,7 @@
 source flow/settings.tcl
 source flow/backend_setup.tcl
 
-read_db $build_dir/5_cts.odb
+read_db $build_dir/5_shift.odb
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_dont_use $dont_use_cells
