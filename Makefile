@@ -14,7 +14,7 @@ include flow/views.mk
 test: ci-function ci-flow equivalence ci-early floorplan-cases check-cases
 
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 ci-early: $(FLOW_DIR)/2_global_place.def
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(FLOW_DIR)/2_global_place.def

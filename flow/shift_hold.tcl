@@ -15,8 +15,9 @@ estimate_parasitics -placement
 report_worst_slack -min -digits 1
 report_checks -path_delay min -corner fast -group_path_count 5 -digits 1
 
-# routing costs hold slack that this placement estimate does not show, so 15 ps are kept in hand
-set hold_margin 15
+# only true misses are padded, because every scan and functional path already keeps the
+# functional margin, and a wider one here doubled the hold buffers
+set hold_margin 0
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
