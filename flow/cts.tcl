@@ -67,7 +67,7 @@ set trunk_buffers {}
 set input_net $clock_net
 set stage 0
 foreach location $waypoints {
-  set buffer [odb::dbInst_create $block [$db findMaster $trunk_buffer] clock_trunk_$stage]
+  set buffer [odb::dbInst_create $block [$db findMaster $trunk_buffer] clock_trunk_buffer_$stage]
   $buffer setLocation {*}$location
   $buffer setPlacementStatus PLACED
   set output_net [odb::dbNet_create $block clock_trunk_$stage]
