@@ -26,7 +26,7 @@ it gave; see runs/ for the figures.
        unadmitted passes from AG1 to MG, which are sent again later.
      - pipeline model (deadlock); bench ``test=review`` (cold texture, depth
        many missing quads, a stream behind them)
-     - see runs/
+     - passes: pipeline model, bench review run
    * - R2
      - A clock gate blocks the synchronous reset: a tag allocated before a
        core reset stays pending after it, and gated control flops stay
@@ -36,7 +36,7 @@ it gave; see runs/ for the figures.
        resettable state.
      - bench ``test=resets`` (core reset with fills outstanding, then the
        same tiles); four-state simulation after reset
-     - see runs/
+     - passes: bench resets run, four-state reset check on the RTL
    * - R3
      - Repeat seam: 64-wide repeat level, u from 63.3 to 63.8; wrapped
        columns 63 and 0 span 64, the pixel-anchored window never holds
@@ -46,7 +46,7 @@ it gave; see runs/ for the figures.
        afterwards.
      - bench ``test=edges`` (seams and clamped edges on sizes 1, 2, 4, 16 and
        1024) and ``test=review``
-     - see runs/
+     - passes: bench edges and review runs
    * - R4
      - Trilinear pass two runs ahead of pass one: pass one misses, pass two
        hits, reaches the lanes and lerps with a stale result.
@@ -55,7 +55,7 @@ it gave; see runs/ for the figures.
        reads wait until pass one's results are written.
      - pipeline model; bench ``test=review`` (pass one missing and pass two
        hitting, and the reverse)
-     - see runs/
+     - passes: model, bench review run
    * - R5
      - Two 128-bit read ports cannot carry trilinear at one quad every four
        cycles if pass two reads its texels and pass one's results.
@@ -64,7 +64,7 @@ it gave; see runs/ for the figures.
        results through a two-deep register; only a delayed pass two reads
        the stored results, in one extra cycle.
      - bench figure ``trilinear_cycles_per_quad`` (goal at most 4)
-     - see runs/
+     - met: 4.0 cycles (runs r04, r07)
    * - R6
      - The one-cycle tag stage does not fit 0.938 ns: compare, miss rank and
        a round-robin search for four victims reach about 1,015 ps at SS.
@@ -72,14 +72,14 @@ it gave; see runs/ for the figures.
      - TA registers eight round-robin candidates; TG masks the last cycle's
        allocations and picks by miss rank; tags use flop enables.
      - placed timing at SS of the tag-stage paths
-     - see runs/
+     - met: routed setup slack +21.9 ps over all paths (r07)
    * - R7
      - The latency budget was overstated: a four-window hitting quad returns
        in 17 cycles, so three added stages would reach 20.
      - serious
      - At most one stage may be added for wire.
      - bench figure ``hit_latency_cycles`` (goal at most 18)
-     - see runs/
+     - met: 18 cycles (runs r04, r07)
    * - R8
      - An APB write both takes effect and returns PSLVERR across a short
        core reset, and a stale acknowledge ends the next transfer early.
@@ -88,7 +88,7 @@ it gave; see runs/ for the figures.
        flag is stretched to three ``apb_pclk`` periods; the APB side raises a
        request only after seeing the acknowledge low.
      - message model; bench ``test=resets``
-     - see runs/
+     - passes: model, bench resets run
    * - R9
      - A descriptor rewrite reaches quads already accepted: a replay mixes
        two textures, or a quad sees a torn descriptor.
@@ -97,45 +97,45 @@ it gave; see runs/ for the figures.
        descriptor travels with the pass and is stored for replays.
      - bench ``test=review`` (rewrite while a quad on that slot waits for a
        fill)
-     - see runs/
+     - passes: bench review run
    * - R10
      - A tile that a waiting pass found pending is evicted before the pass's
        hold takes effect.
      - moderate
      - The tag stage writes the hold bits in the cycle of the look-up.
      - pipeline model (no held or pending tile evicted)
-     - see runs/
+     - passes: model
    * - R11
      - Pass two sampled a quarter texel off with integer texel centres.
      - moderate
      - Texel centres at half-integers; pass two at u/2.
      - reference model cases with hand-computed trilinear results
-     - see runs/
+     - passes: reference model unit tests
    * - R12
      - A strip of about 20 um above centred SRAM columns cannot hold the tag
        array, fill register and L2 queue.
      - moderate
      - The SRAM block sits against the south core edge, leaving about 40 um.
      - floorplan picture and placed utilization
-     - see runs/
+     - picture in runs/; the strip was not measured on its own
    * - R13
      - Clock insertion to the northwest flops is about 355 ps in LVT against
        350 ps.
      - moderate
      - SLVT clock buffers and gates; insertion budgeted per segment.
      - clock tree run and the insertion and skew script
-     - open: no clock tree yet
+     - met: 318.7 ps insertion, 40.8 ps skew at SS (r07)
    * - R14
      - Ready stays high on the edge that applies an asynchronous reset, so a
        handshake completes in reset.
      - minor
      - Valid and ready outputs are ANDed with the synchronized reset.
      - bench ``test=resets``
-     - see runs/
+     - passes: bench resets run
    * - R15
      - The TRF entry cost left out the stored request (about 1,000 bits an
        entry).
      - minor
      - Estimate corrected; counted at the first synthesis.
      - first synthesis cell count by unit
-     - see runs/
+     - counted at the first synthesis (r01)

@@ -59,3 +59,33 @@ means the run did not reach that stage.
      - --
      - --
      - r04_first_bench.rst
+   * - r05
+     - commit 1c8c9f3
+     - GDS
+     - +18.9 (flow)
+     - 0
+     - +9.7 (flow, FF)
+     - 0
+     - 0
+     - 10,254 placed
+     - r05_first_route.rst
+   * - r06
+     - r05 layout
+     - whole sign-off, stopped after timing
+     - met in func
+     - 0 in func
+     - -121 in shift
+     - --
+     - --
+     - --
+     - r06_first_signoff.rst
+   * - r07
+     - commit c78ab54
+     - GDS
+     - +38.1 (flow)
+     - 0
+     - +7.1 (flow, FF)
+     - 0
+     - 0
+     - 10,304 placed
+     - r07_shift_hold.rst

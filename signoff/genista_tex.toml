@@ -126,3 +126,13 @@ says = "the placed netlist differs from the RTL"
 what = "latch"
 names = ["scan_lockup_latch"]
 reason = "lockup latch between the apb_pclk head of scan chain 7 and its clk part"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "sc_req_data[185]", "sc_req_data[186]", "sc_req_data[187]", "sc_req_data[188]", "sc_req_data[189]", "sc_req_data[190]", "sc_req_data[191]"]
+reason = "registers are word aligned, so the two low address bits are ignored, and request bits 191 to 185 are reserved"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_penable"]
+reason = "the slave takes up a transfer on psel alone, so one whose setup phase fell while the APB domain left reset is still served; the access phase is then told by the slave's own state"
