@@ -19,6 +19,14 @@ module tex_reset_sync (
   end
 
   // scan drives reset straight from the pin
-  assign rst_n = test_mode ? raw_rst_n : stage2;
+  // stage2 is low whenever the pin is, so this equals a mux on test_mode; the cell is
+  // instantiated because synthesis built the mux with a cover term that let the raw pin
+  // through in functional mode, past the case analysis on test_mode
+  AO21x1_ASAP7_75t_SL u_bypass (
+    .A1 (test_mode),
+    .A2 (raw_rst_n),
+    .B  (stage2),
+    .Y  (rst_n)
+  );
 
 endmodule
