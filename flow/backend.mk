@@ -62,10 +62,16 @@ gds: $(FLOW_DIR)/final.gds
 
 # timing round on the routed database
 $(FLOW_DIR)/eco.sums: $(ECO_INPUTS)
-$(FLOW_DIR)/8_eco.odb $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v $(FLOW_DIR)/final.spef &: $(FLOW_DIR)/eco.sums
+$(FLOW_DIR)/8_eco.odb $(FLOW_DIR)/8_eco.def $(FLOW_DIR)/8_eco.spef &: $(FLOW_DIR)/eco.sums
 	$(call backend_stage,eco,$(ROUTE_COMMAND),flow/eco.tcl)
 
-eco: $(FLOW_DIR)/8_eco.odb
+eco: $(FLOW_DIR)/final.def
+
+# shift-mode hold round on the extracted wires of the functional round
+ECO_SHIFT_INPUTS := $(FLOW_DIR)/8_eco.odb $(FLOW_DIR)/8_eco.spef $(BACKEND_SETUP) flow/eco_shift.tcl
+$(FLOW_DIR)/eco_shift.sums: $(ECO_SHIFT_INPUTS)
+$(FLOW_DIR)/9_eco_shift.odb $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v $(FLOW_DIR)/final.spef &: $(FLOW_DIR)/eco_shift.sums
+	$(call backend_stage,eco_shift,$(ROUTE_COMMAND),flow/eco_shift.tcl)
 
 # picture of the final layout
 $(FLOW_DIR)/genista_tex_final.png: $(FLOW_DIR)/final.def flow/picture.tcl

@@ -48,13 +48,13 @@ global_connect
 check_placement -verbose
 
 write_db $build_dir/8_eco.odb
-write_def $build_dir/final.def
-write_verilog -remove_cells {TAPCELL* FILLER*} $build_dir/final.v
+write_def $build_dir/8_eco.def
+write_verilog -remove_cells {TAPCELL* FILLER*} $build_dir/8_eco.v
 
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/final.spef
-read_spef -corner slow $build_dir/final.spef
-read_spef -corner fast $build_dir/final.spef
+write_spef $build_dir/8_eco.spef
+read_spef -corner slow $build_dir/8_eco.spef
+read_spef -corner fast $build_dir/8_eco.spef
 report_worst_slack -max -digits 1
 report_tns -max -digits 1
 report_worst_slack -min -digits 1

@@ -1,5 +1,5 @@
 VIEWS_DIR := build/views
-VIEW_INPUTS := $(FLOW_DIR)/8_eco.odb $(FLOW_DIR)/final.spef flow/settings.tcl $(SDC_FILES)
+VIEW_INPUTS := $(FLOW_DIR)/9_eco_shift.odb $(FLOW_DIR)/final.spef flow/settings.tcl $(SDC_FILES)
 VIEWS := $(addprefix $(VIEWS_DIR)/genista_tex., ss.lib ff.lib lef func.sdc shift.sdc v spef gds scan_chains.txt)
 
 .PHONY: views
@@ -9,7 +9,7 @@ $(VIEWS_DIR)/genista_tex.%.lib: $(VIEW_INPUTS) flow/views_liberty.tcl
 	$(call backend_stage,views_$*,VIEW_CORNER=$* $(BACKEND_COMMAND),flow/views_liberty.tcl)
 
 # abstract
-$(VIEWS_DIR)/genista_tex.lef: $(FLOW_DIR)/8_eco.odb flow/settings.tcl flow/views_lef.tcl
+$(VIEWS_DIR)/genista_tex.lef: $(FLOW_DIR)/9_eco_shift.odb flow/settings.tcl flow/views_lef.tcl
 	$(call backend_stage,views_lef,$(BACKEND_COMMAND),flow/views_lef.tcl)
 
 # constraints by mode

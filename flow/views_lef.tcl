@@ -5,7 +5,7 @@ foreach lef $cell_lefs {
   read_lef $lef
 }
 read_lef $sram_lef
-read_db $build_dir/8_eco.odb
+read_db $build_dir/9_eco_shift.odb
 
 set views_dir build/views
 file mkdir $views_dir

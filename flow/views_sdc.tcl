@@ -14,7 +14,7 @@ foreach library $slow_libraries {
 read_liberty $driver_library
 read_liberty $sram_library
 
-read_db $build_dir/8_eco.odb
+read_db $build_dir/9_eco_shift.odb
 read_spef $build_dir/final.spef
 set ::clock_tree_built 1
 
