@@ -195,10 +195,12 @@ compare. The cost is that a miss can find no victim in its pair of groups
 while other groups have one; it is then retried when its entry replays.
 
 A tile that a window hits is read at SA, one cycle after the look-up, and is
-not held. It could be chosen as a victim by the next window, but its new
-contents can only be written by a fill, which needs at least eight cycles
-from the allocation (L2 request, fill beat, fill register, bubble, TA, TG,
-SA), so the read always sees the old data.
+not held. The tag stage keeps the tiles of the previous window out of the
+victim pick for one cycle, so a tile that was just hit is not evicted by the
+window behind it, as the pipeline model requires. Its data would be safe in
+any case, because new contents can only be written by a fill, which needs at
+least eight cycles from the allocation (L2 request, fill beat, fill
+register, bubble, TA, TG, SA).
 
 An entry moves from free to look-up when a pass is admitted, to done when
 every needed texel has been served, or to miss at the end of a round with

@@ -104,6 +104,7 @@ module tex_tag_array
   // one with (g - rotation) mod 8 below four is tried first. a fixed quadrant per pair
   // keeps the tag write data off the compare, so only the write enable waits for it.
   logic [2:0]              rotation;
+  logic [TAGS-1:0]         looked_up;
   logic [GROUPS-1:0]       usable;
   logic [GROUPS-1:0][2:0]  group_slot;
   logic [GROUPS-1:0]       take;
@@ -111,7 +112,8 @@ module tex_tag_array
 
   always_comb begin
     for (int g = 0; g < GROUPS; g++) begin
-      usable[g]     = |(ta_candidate[4*g +: 4] & ~allocated[4*g +: 4] & ~held[4*g +: 4] & ~match_any[4*g +: 4]);
+      usable[g]     = |(ta_candidate[4*g +: 4] & ~allocated[4*g +: 4] & ~held[4*g +: 4] & ~match_any[4*g +: 4] &
+                         ~looked_up[4*g +: 4]);
       group_slot[g] = 3'(g) - rotation;
     end
 
@@ -140,14 +142,18 @@ module tex_tag_array
   end
 
   // tag updates
+  // the tiles of the previous window are kept one more cycle, so a tile that was just hit
+  // stays resident while its window reads it
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tag_valid <= '0;
       allocated <= '0;
+      looked_up <= '0;
       rotation  <= '0;
     end else begin
       tag_valid <= tag_valid | write;
       allocated <= write;
+      looked_up <= ta_lookup ? match_any : '0;
       if (ta_lookup) begin
         rotation <= rotation + 3'd1;
       end
