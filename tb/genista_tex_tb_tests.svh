@@ -706,6 +706,7 @@ task automatic test_resets();
 
   test_mode_reset();
   core_reset_after_apb_reset();
+  apb_write_across_core_reset();
 
   // traffic after all of it
   write_descriptor(0, desc);
@@ -850,6 +851,11 @@ task automatic test_review();
   shadow[6] = descriptor_from_registers(staged_low[6], descriptor_high(second_desc));
   issue(make_quad(6, FILTER_BILINEAR, 12.5, 3.5, 1.0, 1.0));
   wait_idle();
+
+  // counterexamples of the protocol models
+  victim_after_hit();
+  second_entry_reuse();
+  flush_with_replay_in_flight();
   $display("review: %0d quads returned", result_count);
 endtask
 
@@ -1154,5 +1160,196 @@ task automatic core_reset_after_apb_reset();
     end
     settle_core_reset();
     apb_check(12'h03C, 32'h0, "descriptor 7 after a core reset");
+  end
+endtask
+
+// counterexamples of the protocol models
+
+logic [34:0] requested_tiles[$];
+
+always @(posedge clk) begin
+  if (rst_n === 1'b1 && l2_req_valid === 1'b1 && l2_req_ready === 1'b1) begin
+    requested_tiles.push_back(l2_req_data[34:0]);
+  end
+end
+
+// a bilinear window over the four tiles that meet at a tile corner
+function automatic request_t corner_quad(int slot, int tile_x, int tile_y);
+  return make_quad(slot, FILTER_BILINEAR, 8.0 * real'(tile_x) + 0.25, 8.0 * real'(tile_y) + 0.25, 1.0, 1.0);
+endfunction
+
+// the round-robin pointers are not visible at the ports. each group's pointer rests on its
+// oldest tile, so the hit goes back six to nine corners in a stream of fresh ones. the hit
+// reads a single tile, which leaves the miss a free victim in the other group of each pair
+task automatic victim_after_hit();
+  descriptor_t texture = make_descriptor(35'h0_0050_0000, 1'b0, 1'b0, 10, 10);
+  logic [34:0] window_tiles[$];
+  logic [34:0] hit_tiles[$];
+  int repeated = 0;
+  int hits = 0;
+  int rounds = 48;
+
+  set_traffic(100, 100, 100, 100, 2, 12, 0);
+  write_descriptor(7, texture);
+
+  // every tag valid and complete
+  for (int i = 0; i < 12; i++) begin
+    issue(corner_quad(7, 2 * i + 1, 41));
+  end
+  wait_idle();
+
+  for (int i = 12; i < 12 + rounds; i++) begin
+    int back = 6 + i % 4;
+    int corner = i - back;
+    request_t hit = make_quad(7, FILTER_BILINEAR, 8.0 * real'(2 * (corner % 60) + i % 2) + 2.5,
+                              8.0 * real'(40 + 2 * (corner / 60) + (i / 2) % 2) + 2.5, 1.0, 1.0);
+    request_t miss = corner_quad(7, 2 * (i % 60) + 1, 41 + 2 * (i / 60));
+    bit again = 1'b0;
+
+    // taken on consecutive edges, so the two windows are looked up in consecutive cycles
+    requested_tiles.delete();
+    issue(hit);
+    issue(miss);
+    wait_idle();
+
+    // tiles of the first quad that it did not request were hits
+    quad_tiles(texture, hit, window_tiles);
+    hit_tiles.delete();
+    foreach (window_tiles[k]) begin
+      if (!(window_tiles[k] inside {requested_tiles})) begin
+        hit_tiles.push_back(window_tiles[k]);
+      end
+    end
+    hits += hit_tiles.size();
+
+    requested_tiles.delete();
+    issue(hit);
+    wait_idle();
+    foreach (requested_tiles[k]) begin
+      if (requested_tiles[k] inside {hit_tiles}) begin
+        again = 1'b1;
+        fail($sformatf("victim_after_hit: tile %h requested again after a miss one window behind its hit",
+                       requested_tiles[k]));
+      end
+    end
+    repeated += again;
+  end
+  $display("victim_after_hit: %0d tiles hit, hit tiles requested again in %0d of %0d rounds", hits, repeated,
+           rounds);
+endtask
+
+task automatic second_entry_reuse();
+  descriptor_t pyramid = make_descriptor(35'h0_0060_0000, 1'b0, 1'b0, 6, 6);
+  int delays[3] = '{6, 30, 90};
+
+  set_traffic(100, 100, 100, 100, 2, 12, 0);
+  write_descriptor(0, pyramid);
+  for (int i = 0; i < 12; i++) begin
+    request_t first = make_quad(0, FILTER_TRILINEAR, 8.0 * real'(1 + i % 6) + 2.5, 8.0 * real'(1 + i / 6) + 2.5,
+                                1.0, 1.0, 0, 40 + 16 * i);
+    request_t second = make_quad(0, FILTER_TRILINEAR, 3.5, 3.5, 1.0, 1.0, 0, 200 - 8 * i);
+
+    // level 1 and the second quad resident, the first quad's level 0 tile cold
+    l2.min_delay = 2;
+    l2.max_delay = 12;
+    warm_level(0, 1, 32, 4);
+    issue(second);
+    wait_idle();
+
+    l2.min_delay = delays[i % 3];
+    l2.max_delay = delays[i % 3] + 8;
+    issue(first);
+    issue(second);
+    wait_idle();
+  end
+  l2.min_delay = 2;
+  l2.max_delay = 12;
+  $display("second_entry_reuse: 12 pairs returned");
+endtask
+
+// the depth of the texel register file is not visible at the ports, so the number of
+// missed quads ahead of the trilinear quad is swept past it
+task automatic flush_with_replay_in_flight();
+  descriptor_t cold = make_descriptor(35'h0_0070_0000, 1'b0, 1'b0, 8, 8);
+  int next = 0;
+
+  set_traffic(100, 100, 100, 100, 2, 12, 0);
+  write_descriptor(0, cold);
+  for (int variant = 0; variant < 12; variant++) begin
+    int missing = 1 + variant % 6;
+    bit resident = variant >= 6;
+    request_t trilinear = make_quad(0, FILTER_TRILINEAR, 16.0 * real'(variant) + 4.5, 164.5, 1.0, 1.0, 0,
+                                    20 * variant + 10);
+
+    if (resident) begin
+      issue(trilinear);
+      wait_idle();
+    end
+    l2.hold = 1'b1;
+    for (int q = 0; q < missing; q++) begin
+      issue(make_quad(0, FILTER_BILINEAR, 8.0 * real'(next % 32) + 2.5, 8.0 * real'(next / 32) + 2.5, 1.0, 1.0));
+      next++;
+    end
+    wait_cycles(40);
+    issue(trilinear);
+    wait_cycles(40);
+    l2.hold = 1'b0;
+    wait_idle(3000);
+  end
+  $display("flush_with_replay_in_flight: 12 variants returned");
+endtask
+
+// the request rises on the setup edge. the reset falls within two core cycles of it, before
+// the core can act, and retries of the second write start in each of three APB phases so
+// that one of them is taken in the first APB cycle after the core-in-reset flag falls
+task automatic apb_write_across_core_reset();
+  real delays[4] = '{0.1, 0.5, 0.9, 1.3};
+  real widths[2] = '{1.5, 3.5};
+
+  for (int k = 0; k < 24; k++) begin
+    logic [31:0] data;
+    logic [31:0] value;
+    bit error;
+    bit completed;
+    int attempts = 0;
+    int phase = k / 8;
+
+    fork
+      apb.transfer(1'b1, 12'h01C, 32'h0000_5A0B, data, error, completed);
+      begin
+        do begin
+          @(posedge apb_pclk);
+        end while (!(apb_psel === 1'b1 && apb_penable === 1'b0));
+        #(delays[k % 4]);
+        rst_n = 1'b0;
+        drop_in_flight();
+        #(widths[(k / 4) % 2]);
+        rst_n = 1'b1;
+      end
+    join
+    if (!completed || !error) begin
+      fail($sformatf("apb_write_across_core_reset: first write completed %b PSLVERR %b", completed, error));
+    end
+
+    repeat (phase) @(posedge apb_pclk);
+    do begin
+      value = 32'h0000_3400 | 32'(attempts);
+      apb.transfer(1'b1, 12'h024, value, data, error, completed);
+      attempts++;
+    end while (completed && error && attempts < 8);
+    if (!completed || error) begin
+      fail("apb_write_across_core_reset: second write keeps failing");
+    end
+    apb_check(12'h018, 32'h0, "descriptor 3 low word after a write that a core reset cut off");
+    apb_check(12'h01C, 32'h0, "descriptor 3 high word after a write that a core reset cut off");
+    apb_check(12'h020, 32'h0, "descriptor 4 low word after the write that followed");
+    apb_check(12'h024, value, "descriptor 4 high word after the write that followed");
+
+    // a late second effect of that write would overwrite this one
+    apb_write(12'h024, 32'h0000_9812);
+    apb_check(12'h024, 32'h0000_9812, "descriptor 4 high word written again");
+    shadow[4] = descriptor_from_registers(32'h0, 32'h0000_9812);
+    $display("apb_write_across_core_reset: reset %.1f ns after the request for %.1f ns, second write OKAY on attempt %0d",
+             delays[k % 4], widths[(k / 4) % 2], attempts);
   end
 endtask
