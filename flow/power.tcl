@@ -22,10 +22,16 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # sram grid
-# M5 straps cross the horizontal M4 supply pins of each macro
+# M5 straps cross the horizontal M4 supply pins of each macro, and M6 and M7 straps of the
+# macro's own carry them up to the M8 mesh, because the core straps stop at the halo and the
+# middle macros of a column then drew their current along M5 from its ends (6.3% drop)
 define_pdn_grid -name sram -macro -cells $sram_master -halo "$sram_halo $sram_halo $sram_halo $sram_halo"
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.08
+add_pdn_stripe -grid sram -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 1.35
+add_pdn_stripe -grid sram -layer M7 -width 0.544 -spacing 0.096 -pitch 5.4 -offset 1.35
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
+add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid sram -layers {M7 M8}
 
 pdngen
