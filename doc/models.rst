@@ -268,6 +268,9 @@ Counterexamples as bench tests
 
 Traces are cycle by cycle. Each test is run against the reference model and
 must end with every accepted quad returned exactly once with its own tag.
+The first three are part of the testbench's ``review`` run and the last of
+its ``resets`` run. The first one failed on the RTL until the tag stage kept
+the previous window's tiles out of the victim pick.
 
 .. list-table:: Tests from counterexamples
    :header-rows: 1
