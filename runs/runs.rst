@@ -89,3 +89,13 @@ means the run did not reach that stage.
      - 0
      - 10,304 placed
      - r07_shift_hold.rst
+   * - r08
+     - r07 layout
+     - whole sign-off, stopped after mutants
+     - met
+     - 0
+     - -3 (shift removal)
+     - --
+     - 0 judged
+     - 10,304 placed
+     - r08_second_signoff.rst

@@ -40,9 +40,9 @@ reason = "acknowledge level of the four-phase handshake into apb_pclk through a 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core_reset.stage2", "rst_n"]
+from = ["u_core_reset.stage2"]
 to = ["u_apb.u_slave.u_core_reset_sync.stage1"]
-reason = "core-in-reset flag into apb_pclk through a two-flop synchronizer, stretched after it; the raw pin in test mode"
+reason = "core-in-reset flag into apb_pclk through a two-flop synchronizer, stretched after it"
 
 [[crossing]]
 scheme = "qualified"
