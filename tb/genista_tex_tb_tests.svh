@@ -705,6 +705,7 @@ task automatic test_resets();
   wait_idle();
 
   test_mode_reset();
+  test_mode_apb_reset();
   core_reset_after_apb_reset();
   apb_write_across_core_reset();
 
@@ -1124,6 +1125,50 @@ task automatic test_mode_reset();
   wait_idle();
   settle_core_reset();
   @(negedge clk);
+  test_mode = 1'b0;
+endtask
+
+// APB reset alone in test mode, with scan_en low
+task automatic test_mode_apb_reset();
+  logic [11:0] unmapped = 12'h058;
+  logic [31:0] data;
+  bit error;
+  bit completed;
+  int usual_wait_states;
+
+  @(negedge apb_pclk);
+  test_mode = 1'b1;
+  repeat (4) @(posedge apb_pclk);
+  apb.transfer(1'b0, unmapped, '0, data, error, completed);
+  usual_wait_states = apb.last_wait_cycles;
+  if (!completed || !error) begin
+    fail($sformatf("unmapped read in test mode: completed %b PSLVERR %b", completed, error));
+  end
+
+  // the APB side leaves a test-mode reset as the pin rises, so a transfer set up on the first edge is answered as usual
+  @(posedge apb_pclk);
+  #(1.0);
+  apb_presetn = 1'b0;
+  repeat (3) @(posedge apb_pclk);
+  #(1.0);
+  apb_presetn = 1'b1;
+  fork
+    apb.transfer(1'b0, unmapped, '0, data, error, completed);
+    begin
+      @(posedge apb_pclk);
+      if (apb_psel !== 1'b1 || apb_penable !== 1'b0) begin
+        fail("setup phase not on the first APB edge after a test-mode APB reset");
+      end
+    end
+  join
+  $display("resets: unmapped read set up on the first APB edge after a test-mode APB reset: completed %b PSLVERR %b, %0d wait states against %0d",
+           completed, error, apb.last_wait_cycles, usual_wait_states);
+  if (!completed || !error || apb.last_wait_cycles != usual_wait_states) begin
+    fail($sformatf("unmapped read on the first APB edge after the raw reset rose in test mode: completed %b PSLVERR %b after %0d wait states, not %0d",
+                   completed, error, apb.last_wait_cycles, usual_wait_states));
+  end
+  apb_check(ADDR_ID, ID_VALUE, "ID after a test-mode APB reset");
+  @(negedge apb_pclk);
   test_mode = 1'b0;
 endtask
 
