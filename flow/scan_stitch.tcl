@@ -167,7 +167,15 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 
   set order $chain_flops($chain)
   if {$chain == 7} {
-    set order [concat [chain_order $apb_flops $band $tile] $order]
+    # the lockup latch must not hang on a synchronizer's first stage either
+    set apb_order [chain_order $apb_flops $band $tile]
+    set last [expr {[llength $apb_order] - 1}]
+    while {$last > 0 && [regexp $sync_first_stage [[lindex $apb_order $last] getName]]} {
+      incr last -1
+    }
+    set apb_order [concat [lrange $apb_order 0 [expr {$last - 1}]] [lrange $apb_order [expr {$last + 1}] end] \
+      [list [lindex $apb_order $last]]]
+    set order [concat $apb_order $order]
   }
 
   puts $chain_file "chain $chain scan_in\[$chain\] scan_out\[$chain\] length [llength $order]"
