@@ -71,6 +71,3 @@ set_max_delay 938 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay 938 -ignore_clock_latency -from [get_ports apb_presetn]
 set_false_path -hold -from [get_ports apb_presetn]
-# reset assertion reaches pready and pslverr without a clock, through the synchronizer's
-# clear and the test bypass, so the apb output budget does not apply to that edge
-set_false_path -from [get_ports apb_presetn] -to [get_ports {apb_pready apb_pslverr}]
