@@ -99,3 +99,13 @@ means the run did not reach that stage.
      - 0 judged
      - 10,304 placed
      - r08_second_signoff.rst
+   * - r09
+     - commit 6d425c6
+     - whole sign-off of the final layout
+     - see record
+     - see record
+     - see record
+     - 0
+     - 0
+     - see record
+     - r09_final_signoff.rst
