@@ -64,7 +64,7 @@ it gave; see runs/ for the figures.
        results through a two-deep register; only a delayed pass two reads
        the stored results, in one extra cycle.
      - bench figure ``trilinear_cycles_per_quad`` (goal at most 4)
-     - met: 4.0 cycles (runs r04, r07)
+     - met: 4.0 cycles (r09)
    * - R6
      - The one-cycle tag stage does not fit 0.938 ns: compare, miss rank and
        a round-robin search for four victims reach about 1,015 ps at SS.
@@ -72,14 +72,14 @@ it gave; see runs/ for the figures.
      - TA registers eight round-robin candidates; TG masks the last cycle's
        allocations and picks by miss rank; tags use flop enables.
      - placed timing at SS of the tag-stage paths
-     - met: routed setup slack +21.9 ps over all paths (r07)
+     - met: setup slack +27.4 ps over all paths in the whole sign-off (r09)
    * - R7
      - The latency budget was overstated: a four-window hitting quad returns
        in 17 cycles, so three added stages would reach 20.
      - serious
      - At most one stage may be added for wire.
      - bench figure ``hit_latency_cycles`` (goal at most 18)
-     - met: 18 cycles (runs r04, r07)
+     - met: 18 cycles (r09)
    * - R8
      - An APB write both takes effect and returns PSLVERR across a short
        core reset, and a stale acknowledge ends the next transfer early.
@@ -124,7 +124,7 @@ it gave; see runs/ for the figures.
      - moderate
      - SLVT clock buffers and gates; insertion budgeted per segment.
      - clock tree run and the insertion and skew script
-     - met: 318.7 ps insertion, 40.8 ps skew at SS (r07)
+     - met: 275.9 ps insertion, 32.8 ps skew at SS (r09)
    * - R14
      - Ready stays high on the edge that applies an asynchronous reset, so a
        handshake completes in reset.
