@@ -6,7 +6,7 @@ EQCHECK_LIBRARIES = $(shell echo 'source flow/settings.tcl; puts [concat $$slow_
 .PHONY: equivalence equivalence-inputs
 
 # reference from the RTL
-$(EQCHECK_DIR)/reference.sums: $(RTL_FILES) flow/settings.tcl tools/eqcheck.mk
+$(EQCHECK_DIR)/reference.sums: $(RTL_FILES) flow/settings.tcl tools/equivalence.mk
 $(EQCHECK_INPUTS)/reference.v: $(EQCHECK_DIR)/reference.sums
 	@mkdir -p $(@D)
 	gatesyn ref --top genista_tex $(addprefix --lib ,$(EQCHECK_LIBRARIES)) --remove-port scan_out \
