@@ -3,7 +3,7 @@ SIGNOFF_CORES := 8
 
 include tools/tools.mk
 include flow/flow.mk
-include tools/eqcheck.mk
+include tools/equivalence.mk
 include tools/backend.mk
 include flow/backend.mk
 include flow/views.mk
