@@ -10,6 +10,7 @@ SLVT_LIMIT_PCT = 32.0
 HOLD_LIMIT_PCT = 8.0
 SLVT_SUFFIX = "_ASAP7_75t_SL"
 CELL_LEFS = ["asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_SL_1x_220121a.lef", "asap7sc7p5t_28_R_1x_220121a.lef"]
+BUFFER_PREFIXES = ("BUF", "HB")
 EXCLUDED_CLASSES = {"CORE WELLTAP": "taps", "CORE SPACER": "fill and decaps", "ENDCAP": "end caps"}
 
 
@@ -58,7 +59,7 @@ def def_instances(text):
     return instances
 
 
-def verilog_instances(text):
+def verilog_instances(text, buffers=None):
     text = re.sub(r"/\*.*?\*/|//[^\n]*", "", text, flags=re.S)
     if len(re.findall(r"^\s*module\s", text, re.M)) != 1:
         raise Unreadable("the netlist is not flat (one module expected)")
@@ -71,7 +72,28 @@ def verilog_instances(text):
         if not match:
             raise Unreadable(f"unparsed statement: {' '.join(words)[:80]}")
         instances.append((match.group(2).lstrip("\\"), match.group(1)))
+
+        # input and output net of each buffer, for tracing hold chains
+        if buffers is not None and match.group(1).startswith(BUFFER_PREFIXES):
+            pins = dict(re.findall(r"\.(\w+)\s*\(\s*(\\\S+|[\w\[\]]+)\s*\)", statement))
+            if "A" not in pins or "Y" not in pins:
+                raise Unreadable(f"buffer {match.group(2)} without A and Y connections")
+            buffers[pins["Y"]] = (match.group(2).lstrip("\\"), pins["A"])
     return instances
+
+
+def input_ports(text):
+    ports = set()
+    for declaration in re.findall(r"^\s*input\s+([^;]*);", text, re.M):
+        names = re.sub(r"\[\d+:\d+\]", "", declaration)
+        width = re.search(r"\[(\d+):(\d+)\]", declaration)
+        for name in (word.strip() for word in names.split(",")):
+            if width:
+                high, low = int(width.group(1)), int(width.group(2))
+                ports.update(f"{name}[{bit}]" for bit in range(min(high, low), max(high, low) + 1))
+            else:
+                ports.add(name)
+    return ports
 
 
 def main():
@@ -84,10 +106,12 @@ def main():
     try:
         cells = read_lefs()
         text = open(args.design).read()
+        buffers = None
         if re.search(r"^\s*(DESIGN|COMPONENTS) ", text, re.M):
             instances = def_instances(text)
         else:
-            instances = verilog_instances(text)
+            buffers = {}
+            instances = verilog_instances(text, buffers)
         if not instances:
             raise Unreadable("no instances")
 
@@ -117,6 +141,25 @@ def main():
 
     print(f"{len(counted)} standard cells, {total_area:.2f} um2, left out: "
           + (", ".join(f"{kind} {count}" for kind, count in sorted(excluded.items())) or "nothing"))
+
+    # hold buffers whose chain starts at an input port, a share of the total above
+    if buffers is not None:
+        ports = input_ports(text)
+        on_inputs = set()
+        for net, (name, source) in buffers.items():
+            if not name.startswith(args.hold_prefix):
+                continue
+            chain = [name]
+            while source in buffers and len(chain) <= len(buffers):
+                chain.append(buffers[source][0])
+                source = buffers[source][1]
+            if source in ports:
+                on_inputs.add(name)
+        area = {name: area for name, _, area in counted}
+        input_area = sum(area[name] for name in on_inputs if name in area)
+        print(f"hold buffers on input-port paths: {len(on_inputs)} cells, {input_area:.2f} um2, "
+              f"{100.0 * input_area / total_area:.2f}% of cell area")
+
     failed = slvt_pct > SLVT_LIMIT_PCT or hold_pct >= HOLD_LIMIT_PCT
     print(f"CELLS {'FAIL' if failed else 'PASS'}: SLVT {slvt_pct:.1f}% of cells (at most {SLVT_LIMIT_PCT:.0f}%), "
           f"hold buffers {hold_pct:.2f}% of cell area (under {HOLD_LIMIT_PCT:.0f}%, {hold_count} named {args.hold_prefix}*)")
