@@ -82,7 +82,8 @@
       "+test=resets",
       "+test=review",
       "+test=registers",
-      "+test=status"
+      "+test=status",
+      "+test=hazards"
     ]
   },
   "spec": "doc/interface.rst",

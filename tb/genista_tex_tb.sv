@@ -503,6 +503,7 @@ module genista_tex_tb;
       "review":    test_review();
       "registers": test_registers();
       "status":    test_status();
+      "hazards":   test_hazards();
       default:     fail($sformatf("unknown test %s", test_name));
     endcase
     wait_idle();

@@ -1398,3 +1398,555 @@ task automatic apb_write_across_core_reset();
              delays[k % 4], widths[(k / 4) % 2], attempts);
   end
 endtask
+
+// ordering and reset hazards
+
+function automatic int issue_tagged(request_t request);
+  int tag = allocate_tag();
+  request.tag = 8'(tag);
+  request_queue.push_back(pack_request(request));
+  return tag;
+endfunction
+
+function automatic void hazard_summary(int number, string what, string counts, int errors_before);
+  $display("hazards: case %0d, %s: %s, errors %0d", number, what, counts, total_errors() - errors_before);
+endfunction
+
+// case 1, lane order
+
+// the first quad's pass two waits for a tile that an earlier quad requested with a long fill
+// delay, so its pass one replays alone and can reach the lanes between the two passes of the
+// second quad
+task automatic lane_order_trial(int trial, int delay, int hold, int gap, request_t second_quad,
+                                output int second_tag, output bit second_hit);
+  int column = 1 + trial % 60;
+  int row = 1 + trial / 60;
+  request_t first_quad = make_quad(0, FILTER_TRILINEAR, 16.0 * real'(column) + 4.5, 16.0 * real'(row) + 4.5,
+                                   1.0, 1.0, 0, 180);
+  request_t fill_quad = make_quad(0, FILTER_BILINEAR, 8.0 * real'(column) + 2.5, 8.0 * real'(row) + 2.5,
+                                  1.0, 1.0, 1);
+  logic [34:0] second_tiles[$];
+  int requests;
+
+  issue(second_quad);
+  wait_idle();
+
+  l2.min_delay = gap + delay + hold + 50;
+  l2.max_delay = l2.min_delay;
+  requests = l2.requests;
+  issue(fill_quad);
+  while (l2.requests == requests) begin
+    @(posedge clk);
+  end
+
+  l2.min_delay = delay;
+  l2.max_delay = delay;
+  l2.hold = hold > 0;
+  issue(first_quad);
+  wait_idle_accepted();
+  fork
+    begin
+      repeat (gap) @(posedge clk);
+      requested_tiles.delete();
+      second_tag = issue_tagged(second_quad);
+    end
+    begin
+      if (hold > 0) begin
+        repeat (hold) @(posedge clk);
+        l2.hold = 1'b0;
+      end
+    end
+  join
+  wait_idle();
+  l2.min_delay = 2;
+  l2.max_delay = 12;
+
+  quad_tiles(shadow[second_quad.slot], second_quad, second_tiles);
+  second_hit = 1'b1;
+  foreach (requested_tiles[i]) begin
+    if (requested_tiles[i] inside {second_tiles}) begin
+      second_hit = 1'b0;
+    end
+  end
+endtask
+
+// the lane order is not visible at the ports. a second quad whose pass two follows the first
+// quad's pass one in the lanes waits for that pass and then loads its own pass-one results, so
+// it comes back late although its tiles are resident. such returns are counted.
+task automatic hazard_lane_order();
+  descriptor_t wide = make_descriptor(35'h0_0100_0000, 1'b0, 1'b0, 10, 10);
+  descriptor_t narrow = make_descriptor(35'h0_0000_9000, 1'b0, 1'b0, 4, 4);
+  request_t second_quad = make_quad(1, FILTER_TRILINEAR, 5.3, 6.6, 1.0, 1.0, 0, 70);
+  int delays[6] = '{2, 6, 11, 17, 2, 2};
+  int holds[6] = '{0, 0, 0, 0, 24, 40};
+  int alone;
+  int trials = 0;
+  int late = 0;
+  int missed = 0;
+  int errors_before = total_errors();
+
+  set_traffic(100, 100, 100, 100, 2, 12, 0);
+  write_descriptor(0, wide);
+  write_descriptor(1, narrow);
+  issue(second_quad);
+  wait_idle();
+  isolated_latency(second_quad, alone);
+
+  for (int setting = 0; setting < 6; setting++) begin
+    int shift = delays[setting] + holds[setting];
+    for (int gap = shift + 10; gap <= shift + 34; gap++) begin
+      int tag;
+      bit hit;
+      lane_order_trial(trials, delays[setting], holds[setting], gap, second_quad, tag, hit);
+      trials++;
+      if (!hit) begin
+        missed++;
+      end else if (latency[tag] >= alone + 4) begin
+        late++;
+        $display("hazards: second quad %02h hit and came back after %0d cycles, fill delay %0d, hold %0d, gap %0d",
+                 tag, latency[tag], delays[setting], holds[setting], gap);
+      end
+    end
+  end
+  if (late == 0) begin
+    fail("no hitting second quad came back late, so no pass two is known to have followed another quad's pass one");
+  end
+  hazard_summary(1, "trilinear pass two after another quad's pass one",
+                 $sformatf("%0d trials, %0d second quads hit and came back 4 or more cycles later than the %0d cycles alone, %0d missed",
+                           trials, late, alone, missed), errors_before);
+endtask
+
+// case 2, descriptor at acceptance
+
+// cold quads on the slot, one at a time, until the request queue stays full behind them
+task automatic fill_until_blocked(int slot, bit trilinear, ref int tags[$]);
+  tags.delete();
+  while (tags.size() < 24) begin
+    int filter = trilinear && tags.size() % 2 == 1 ? FILTER_TRILINEAR : FILTER_BILINEAR;
+    int k = tags.size();
+    tags.push_back(issue_tagged(make_quad(slot, filter, 8.0 * real'(k % 8) + 2.5, 8.0 * real'(k / 8) + 2.5,
+                                          1.0, 1.0, 0, 90)));
+    wait_idle_accepted();
+    wait_cycles(16);
+    if (sc_req_ready !== 1'b1) begin
+      break;
+    end
+  end
+  if (sc_req_ready !== 1'b0) begin
+    fail("the request queue never filled behind quads waiting for fills");
+  end
+endtask
+
+function automatic int returned_after(int tags[$], longint from_cycle);
+  int count = 0;
+  foreach (tags[i]) begin
+    if (accepted_cycle[tags[i]] + longint'(latency[tags[i]]) > from_cycle) begin
+      count++;
+    end
+  end
+  return count;
+endfunction
+
+// a quad on the slot taken between the setup edge of a high-word write and its end may return
+// either descriptor, but must return one of them whole
+int          either_slot = -1;
+descriptor_t either_desc;
+realtime     either_from;
+realtime     either_until;
+bit          either_taken[256];
+int          either_tag;
+request_t    either_request;
+
+always @(negedge clk) begin
+  if (either_slot >= 0 && sc_res_valid === 1'b1 && !$isunknown(sc_res_data)) begin
+    either_tag = int'(sc_res_data[135:128]);
+    either_request = unpack_request(accepted_request[either_tag]);
+    if (in_flight[either_tag] && !either_taken[either_tag] && either_request.slot == either_slot &&
+        accepted_time[either_tag] >= either_from && accepted_time[either_tag] <= either_until &&
+        sc_res_data[127:0] !== expected[either_tag] &&
+        sc_res_data[127:0] === sample_quad(l2.seed, either_desc, either_request)) begin
+      expected[either_tag] = sc_res_data[127:0];
+      either_taken[either_tag] = 1'b1;
+    end
+  end
+end
+
+task automatic hazard_descriptor_at_acceptance();
+  descriptor_t queued_old = make_descriptor(35'h0_0018_0000, 1'b0, 1'b0, 6, 6);
+  descriptor_t queued_new = make_descriptor(35'h1_0024_0400, 1'b1, 1'b0, 4, 5);
+  descriptor_t flushed_old = make_descriptor(35'h0_0019_0000, 1'b0, 1'b1, 6, 5);
+  descriptor_t flushed_new = make_descriptor(35'h2_0025_0800, 1'b1, 1'b1, 5, 6);
+  descriptor_t split_old = make_descriptor(35'h0_001A_0000, 1'b0, 1'b0, 5, 5);
+  descriptor_t split_new = make_descriptor(35'h3_0026_0000, 1'b1, 1'b0, 6, 4);
+  descriptor_t ahead_desc = make_descriptor(35'h0_001B_0000, 1'b0, 1'b0, 4, 4);
+  descriptor_t current;
+  descriptor_t target;
+  int slot = 2;
+  int old_tags[$];
+  int new_tags[$];
+  longint rewritten;
+  longint last_old = 0;
+  int overlap = 0;
+  int queued_after;
+  int flushed_after;
+  int before_write = 0;
+  int window_old = 0;
+  int window_new = 0;
+  int after_write = 0;
+  int part_errors;
+  int errors_before = total_errors();
+
+  set_traffic(100, 100, 100, 100, 2, 12, 0);
+
+  // (a) quads wait in the request queue across the rewrite
+  part_errors = total_errors();
+  write_descriptor(slot, queued_old);
+  l2.hold = 1'b1;
+  fill_until_blocked(slot, 1'b0, old_tags);
+  write_descriptor(slot, queued_new);
+  rewritten = cycle;
+  for (int i = 0; i < 4; i++) begin
+    issue(make_quad(slot, FILTER_BILINEAR, 13.5 + 9.0 * real'(i), 3.5 + 7.0 * real'(i), 1.0, 1.0));
+  end
+  wait_cycles(30);
+  l2.hold = 1'b0;
+  wait_idle();
+  queued_after = returned_after(old_tags, rewritten);
+  $display("hazards: case 2a: %0d quads taken before the rewrite with the request queue full behind them, %0d returned after it, errors %0d",
+           old_tags.size(), queued_after, total_errors() - part_errors);
+  if (queued_after != old_tags.size()) begin
+    fail("quads taken before the rewrite returned before it, so they did not wait across it");
+  end
+
+  // (b) replays flush accepted passes while a stream on the slot goes on after the rewrite
+  part_errors = total_errors();
+  write_descriptor(slot, flushed_old);
+  l2.hold = 1'b1;
+  fill_until_blocked(slot, 1'b1, old_tags);
+  write_descriptor(slot, flushed_new);
+  rewritten = cycle;
+  new_tags.delete();
+  for (int burst = 0; burst < 6; burst++) begin
+    for (int i = 0; i < 5; i++) begin
+      int k = 5 * burst + i;
+      new_tags.push_back(issue_tagged(make_quad(slot, i % 2 == 1 ? FILTER_TRILINEAR : FILTER_BILINEAR,
+                                                8.0 * real'(k % 4) + 1.5, 8.0 * real'((k / 4) % 8) + 2.5,
+                                                1.0, 1.0, 0, 30 + 7 * k)));
+    end
+    l2.hold = 1'b0;
+    wait_cycles(20 + 8 * burst);
+    l2.hold = 1'b1;
+    wait_cycles(40);
+  end
+  l2.hold = 1'b0;
+  wait_idle();
+  foreach (old_tags[i]) begin
+    if (accepted_cycle[old_tags[i]] + longint'(latency[old_tags[i]]) > last_old) begin
+      last_old = accepted_cycle[old_tags[i]] + longint'(latency[old_tags[i]]);
+    end
+  end
+  foreach (new_tags[i]) begin
+    if (accepted_cycle[new_tags[i]] < last_old) begin
+      overlap++;
+    end
+  end
+  flushed_after = returned_after(old_tags, rewritten);
+  $display("hazards: case 2b: %0d quads taken before the rewrite, %0d returned after it, %0d of %0d later quads taken while they were in flight, errors %0d",
+           old_tags.size(), flushed_after, overlap, new_tags.size(), total_errors() - part_errors);
+  if (flushed_after == 0 || overlap == 0) begin
+    fail("no quad taken after the rewrite met one taken before it in the pipeline");
+  end
+
+  // (c) the high-word write lands between the two passes of a trilinear quad. the quad is
+  // taken on edges swept across the write, behind zero to two quads on another slot.
+  part_errors = total_errors();
+  foreach (either_taken[t]) begin
+    either_taken[t] = 1'b0;
+  end
+  write_descriptor(5, ahead_desc);
+  write_descriptor(slot, split_old);
+  current = split_old;
+  target = split_new;
+  for (int ahead = 0; ahead < 3; ahead++) begin
+    for (int offset = -4; offset <= 10; offset++) begin
+      realtime setup_edge;
+      int tag = 0;
+
+      apb_write(12'(8 * slot), target.base[31:0]);
+      staged_low[slot] = target.base[31:0];
+      @(posedge apb_pclk);
+      setup_edge = $realtime + 2.0 * APB_PERIOD_NS;
+      either_desc = target;
+      either_from = setup_edge;
+      either_until = setup_edge + 1.0e6;
+      either_slot = slot;
+      fork
+        begin
+          @(posedge apb_pclk);
+          apb_write(12'(8 * slot + 4), descriptor_high(target));
+          shadow[slot] = target;
+          either_until = $realtime;
+        end
+        begin
+          // pushed one edge ahead, since requests are driven at the falling edge
+          forever begin
+            @(posedge clk);
+            if ($floor(($realtime + period_ns - setup_edge) / period_ns) >= real'(offset - ahead)) begin
+              break;
+            end
+          end
+          for (int a = 0; a < ahead; a++) begin
+            issue(make_quad(5, FILTER_BILINEAR, 4.5 + real'(a), 5.5, 1.0, 1.0));
+          end
+          tag = issue_tagged(make_quad(slot, FILTER_TRILINEAR, 9.3 + real'(ahead), 6.6, 1.0, 1.0, 0, 150));
+        end
+      join
+      wait_idle();
+      if (accepted_time[tag] < setup_edge) begin
+        before_write++;
+      end else if (accepted_time[tag] > either_until) begin
+        after_write++;
+      end else if (either_taken[tag]) begin
+        window_new++;
+      end else begin
+        window_old++;
+      end
+      either_taken[tag] = 1'b0;
+      current = target;
+      target = current.base == split_old.base ? split_new : split_old;
+    end
+  end
+  either_slot = -1;
+  apb_check(12'(8 * slot), current.base[31:0], "low word after the sweep");
+  apb_check(12'(8 * slot + 4), descriptor_high(current), "high word after the sweep");
+  $display("hazards: case 2c: trilinear quads taken %0d before the write, %0d after it, %0d during it with the old descriptor and %0d with the new, errors %0d",
+           before_write, after_write, window_old, window_new, total_errors() - part_errors);
+  if (window_old == 0 || window_new == 0) begin
+    fail("the quads taken during the write did not return both descriptors, so the sweep missed the write");
+  end
+
+  hazard_summary(2, "descriptor as at acceptance",
+                 $sformatf("%0d quads from a full request queue and %0d more under a stream returned across the rewrite, %0d and %0d trilinear quads taken during the write returned the old and the new descriptor",
+                           queued_after, flushed_after, window_old, window_new), errors_before);
+endtask
+
+// case 3, APB write around a core reset
+
+int reset_write_errors = 0;
+int reset_write_kept = 0;
+int reset_write_cleared = 0;
+int reset_request_up = 0;
+
+// a reset edge on a clk edge would race the port monitor, so it is moved 40 ps on
+task automatic off_clock_edge();
+  real half = period_ns / 2.0;
+  real phase = $realtime - half * $floor($realtime / half);
+  if (phase < 0.02 || phase > half - 0.02) begin
+    #(0.04);
+  end
+endtask
+
+// the setup edge of the write is one APB period after the start, and the reset falls offset ns after the start
+task automatic write_across_reset(int slot, logic [31:0] value, real offset, real width, string what);
+  logic [11:0] address = 12'(8 * slot + 4);
+  logic [31:0] rdata;
+  logic [31:0] high;
+  logic [31:0] low;
+  bit error;
+  bit completed;
+  realtime setup_edge;
+  realtime ready_edge;
+  realtime fall;
+
+  @(posedge apb_pclk);
+  setup_edge = $realtime + APB_PERIOD_NS;
+  fork
+    begin
+      apb.transfer(1'b1, address, value, rdata, error, completed);
+      ready_edge = $realtime - APB_PERIOD_NS / 2.0;
+    end
+    begin
+      #(offset);
+      off_clock_edge();
+      rst_n = 1'b0;
+      fall = $realtime;
+      drop_in_flight();
+      #(width);
+      off_clock_edge();
+      rst_n = 1'b1;
+    end
+  join
+  settle_core_reset();
+  apb_read(address, high);
+  apb_read(address - 12'd4, low);
+  if (fall >= setup_edge && fall < ready_edge) begin
+    reset_request_up++;
+  end
+
+  if (!completed) begin
+    fail($sformatf("%s: write cut off by a core reset %.3f ns after the start", what, offset));
+  end else if (error) begin
+    reset_write_errors++;
+    if (high !== 32'h0 || low !== 32'h0) begin
+      fail($sformatf("%s: write ended with PSLVERR but took effect (reset %.3f ns after the start for %.3f ns, reads %h %h)",
+                     what, offset, width, high, low));
+    end
+  end else if (high === value && low === 32'h0) begin
+    reset_write_kept++;
+    if (fall >= ready_edge) begin
+      fail($sformatf("%s: write survived a core reset at %t that fell after the write ended at %t", what, fall,
+                     ready_edge));
+    end
+  end else if (high === 32'h0 && low === 32'h0) begin
+    reset_write_cleared++;
+    if (fall < setup_edge) begin
+      fail($sformatf("%s: write ended without PSLVERR after a core reset at %t, before its setup edge, but reads 0",
+                     what, fall));
+    end
+  end else begin
+    fail($sformatf("%s: descriptor reads %h %h after a write of %h without PSLVERR", what, high, low, value));
+  end
+endtask
+
+task automatic hazard_write_across_reset();
+  logic [31:0] values[2] = '{32'h0000_6A0D, 32'h0000_3716};
+  int slot = 3;
+  int count = 0;
+  int short_errors;
+  int short_okay;
+  int errors_before = total_errors();
+
+  // resets of one to four clk periods, falling from one APB period before the setup edge to 2.5 after it
+  reset_write_errors = 0;
+  reset_write_kept = 0;
+  reset_write_cleared = 0;
+  for (int periods = 1; periods <= 4; periods++) begin
+    for (int step = 0; real'(step) * period_ns / 3.0 <= 3.5 * APB_PERIOD_NS; step++) begin
+      write_across_reset(slot, values[count % 2], real'(step) * period_ns / 3.0, real'(periods) * period_ns,
+                         "short reset");
+      count++;
+    end
+  end
+  short_errors = reset_write_errors;
+  short_okay = reset_write_kept + reset_write_cleared;
+  $display("hazards: case 3 short resets: %0d writes, %0d with PSLVERR, %0d without (%0d kept, %0d cleared by the reset)",
+           count, reset_write_errors, short_okay, reset_write_kept, reset_write_cleared);
+  if (reset_write_errors == 0 || short_okay == 0) begin
+    fail("the short reset sweep did not give writes both with and without PSLVERR");
+  end
+
+  // resets of 40 clk periods that fall from the setup edge on
+  reset_write_errors = 0;
+  reset_write_kept = 0;
+  reset_write_cleared = 0;
+  reset_request_up = 0;
+  for (int step = 0; real'(step) * period_ns / 2.0 <= 2.5 * APB_PERIOD_NS; step++) begin
+    write_across_reset(slot, values[count % 2], APB_PERIOD_NS + real'(step) * period_ns / 2.0, 40.0 * period_ns,
+                       "long reset");
+    count++;
+  end
+  $display("hazards: case 3 long resets: %0d writes, %0d with the reset between the setup edge and PREADY, %0d with PSLVERR, %0d without (%0d kept, %0d cleared by the reset)",
+           count - short_errors - short_okay, reset_request_up, reset_write_errors,
+           reset_write_kept + reset_write_cleared, reset_write_kept, reset_write_cleared);
+  if (reset_request_up == 0) begin
+    fail("no long core reset fell between the setup edge and PREADY of the write");
+  end
+
+  hazard_summary(3, "APB write around a core reset",
+                 $sformatf("%0d writes, %0d with PSLVERR and %0d without over the short resets, %0d and %0d over the long",
+                           count, short_errors, short_okay, reset_write_errors, reset_write_kept + reset_write_cleared),
+                 errors_before);
+endtask
+
+// case 4, what a reset of one domain clears
+
+task automatic hazard_reset_clears();
+  descriptor_t textures[8];
+  logic [31:0] hits;
+  logic [31:0] misses;
+  logic [31:0] hits_after;
+  logic [31:0] misses_after;
+  logic [31:0] high = 32'h0000_450E;
+  int staged_slot = 5;
+  int errors_before = total_errors();
+
+  set_traffic(100, 100, 100, 100, 2, 12, 0);
+  for (int s = 0; s < 8; s++) begin
+    textures[s] = make_descriptor({3'(s), 32'h0040_0000 + 32'(s) * 32'h0001_0100}, 1'(s % 2), 1'(s / 4),
+                                  3 + s % 4, 4 + s % 3);
+    write_descriptor(s, textures[s]);
+  end
+  apb_write(12'(8 * staged_slot), 32'hBEEF_0000);
+  staged_low[staged_slot] = 32'hBEEF_0000;
+  for (int s = 0; s < 8; s++) begin
+    issue(make_quad(s, FILTER_BILINEAR, 2.5 + real'(s), 3.5, 1.0, 1.0));
+    issue(make_quad(s, FILTER_TRILINEAR, 2.5 + real'(s), 3.5, 1.0, 1.0, 0, 100));
+  end
+  wait_idle();
+  read_counters(hits, misses);
+  if (hits == 0 || misses == 0) begin
+    fail($sformatf("traffic before the core reset counted %0d hits and %0d misses", hits, misses));
+  end
+
+  core_reset(6);
+  for (int s = 0; s < 8; s++) begin
+    staged_low[s] = '0;
+    apb_check(12'(8 * s), 32'h0, "descriptor low word after a core reset");
+    apb_check(12'(8 * s + 4), 32'h0, "descriptor high word after a core reset");
+  end
+  apb_check(ADDR_HIT_COUNT, 32'h0, "HIT_COUNT after a core reset");
+  apb_check(ADDR_MISS_COUNT, 32'h0, "MISS_COUNT after a core reset");
+
+  // the low word staged before the reset is gone
+  apb_write(12'(8 * staged_slot + 4), high);
+  shadow[staged_slot] = descriptor_from_registers(32'h0, high);
+  apb_check(12'(8 * staged_slot), 32'h0, "low word committed by a high word alone after a core reset");
+  apb_check(12'(8 * staged_slot + 4), high, "high word written alone after a core reset");
+  issue(make_quad(staged_slot, FILTER_BILINEAR, 3.5, 2.5, 1.0, 1.0));
+  issue(make_quad(staged_slot, FILTER_TRILINEAR, 5.25, 1.75, 1.0, 1.0, 0, 60));
+  wait_idle();
+
+  // APB reset alone, with traffic across it and again while idle
+  for (int s = 0; s < 8; s++) begin
+    write_descriptor(s, textures[s]);
+  end
+  for (int s = 0; s < 8; s++) begin
+    issue(make_quad(s, FILTER_TRILINEAR, 1.5 + real'(2 * s), 4.5, 1.0, 1.0, 0, 20 * s));
+  end
+  for (int round = 0; round < 2; round++) begin
+    if (round == 1) begin
+      wait_idle();
+      read_counters(hits, misses);
+    end
+    @(posedge apb_pclk);
+    #(1.0);
+    apb_presetn = 1'b0;
+    repeat (4) @(posedge apb_pclk);
+    #(1.0);
+    apb_presetn = 1'b1;
+  end
+  for (int s = 0; s < 8; s++) begin
+    apb_check(12'(8 * s), textures[s].base[31:0], "descriptor low word across an APB reset");
+    apb_check(12'(8 * s + 4), descriptor_high(textures[s]), "descriptor high word across an APB reset");
+  end
+  read_counters(hits_after, misses_after);
+  if (hits_after !== hits || misses_after !== misses || hits == 0 || misses == 0) begin
+    fail($sformatf("counters across an APB reset: %0d hits and %0d misses before, %0d and %0d after", hits, misses,
+                   hits_after, misses_after));
+  end
+  for (int s = 0; s < 8; s++) begin
+    issue(make_quad(s, FILTER_BILINEAR, 6.5, 2.5 + real'(s), 1.0, 1.0));
+  end
+  wait_idle();
+
+  hazard_summary(4, "core reset clears, APB reset keeps",
+                 $sformatf("8 descriptors, staged low word on slot %0d, %0d hits and %0d misses kept by the APB reset",
+                           staged_slot, hits, misses), errors_before);
+endtask
+
+task automatic test_hazards();
+  hazard_lane_order();
+  hazard_descriptor_at_acceptance();
+  hazard_write_across_reset();
+  hazard_reset_clears();
+endtask
