@@ -54,7 +54,11 @@ the edge that applies reset.
 The APB to core crossing is a four-phase request and acknowledge through
 ``tex_sync`` synchronizers. Address and write data are held in the APB domain
 while the request is up; read data come from a core-domain snapshot register
-that is held while the acknowledge is up. The rules that make a core reset and
+that is held while the acknowledge is up. The core answers every request, in
+reset too, and decides in the one cycle in which it takes the request whether
+it acts on it. That decision returns as the error bit of the snapshot, so the
+APB side never withdraws a request and never has to guess whether the core
+acted. The rules that make a core reset and
 an APB reset safe on their own are listed in the interface page and were
 model-checked (see the models page).
 
@@ -175,6 +179,13 @@ whose last lane read is scheduled before the new pass reaches XB, so two
 entries carry hits at full rate and ``TRF_DEPTH`` - 2 entries can hold quads
 that wait for fills without slowing hits. A trilinear quad takes two entries
 at once when its pass one is admitted.
+
+Each lane writes its pass-one results into the second entry and also keeps
+them in a two-entry register, one per pixel of the lane. The trilinear lerp
+takes pass one from that register only when the pass that entered the lanes
+just before was the same quad's pass one. Every other pass two, whether it
+was delayed by a miss or follows another quad's pass one, loads the stored
+results from its entry in one extra lane cycle, after they have been written.
 
 ``TRF_DEPTH`` is a parameter from 3 to 6. It was set from the first full
 synthesis to the depth whose cell count is nearest 52,000 (see runs/).
