@@ -139,3 +139,70 @@ it gave; see runs/ for the figures.
      - Estimate corrected; counted at the first synthesis.
      - first synthesis cell count by unit
      - counted at the first synthesis (r01)
+
+Second reading of the plan
+--------------------------
+
+A second reading of the plan against the requirements, after the RTL was
+written, gave five more cases. Each held against the text of the plan, and
+each was already handled by the design as built. The bench cases run on the
+frozen RTL and fail on a stand-in RTL that carries the matching fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 28 22 12
+
+   * - #
+     - Failing case
+     - Design as built
+     - Covered by
+     - Status
+   * - R16
+     - Trilinear quad T1 misses in pass one, T2's pass one hits, T1's
+       replayed pass one reaches the lanes before T2's pass two. If any
+       pass two that was not delayed by a miss took pass one from the lane
+       register, T2 would blend with T1's results.
+     - The lane register is used only when the pass just before in the
+       lanes was the same quad's pass one (entry match). Every other pass
+       two loads its stored results.
+     - bench ``test=hazards`` case 1 (150 trials, 5 in exactly that order)
+     - passes
+   * - R17
+     - The descriptor is read in AG1, so a quad waiting in IN, a flushed
+       quad sent again, or a trilinear quad whose passes straddle a write
+       samples a rewritten descriptor.
+     - The request queue copies the descriptor in the cycle it accepts
+       the request and hands that copy to both passes and to any pass sent
+       again.
+     - bench ``test=hazards`` case 2 (full queue, flushes, writes between
+       passes)
+     - passes
+   * - R18
+     - A short core reset ends before the APB side sees the reset flag. The
+       core acts on the request, but the APB side withdraws it as
+       unacknowledged and returns PSLVERR.
+     - The APB side never withdraws a request. The core answers every
+       request, in reset too, and decides in one cycle whether it acts,
+       returning that decision as the error bit.
+     - bench ``test=hazards`` case 3 (224 short and 27 long resets swept
+       across a write)
+     - passes
+   * - R19
+     - The plan does not say whether a core reset clears the descriptors
+       and counters, so the first quad after a reset and the PSLVERR rule
+       have two readings.
+     - The interface page settles it: a core reset clears every descriptor,
+       the staged low words and both counters, and software must program
+       the descriptors again. The acknowledge has no reset.
+     - bench ``test=hazards`` case 4; bench ``test=resets``
+     - passes
+   * - R20
+     - Port budgets counted from the clock pin leave about 140 ps for an
+       L2 output once the 300 ps insertion delay is added, and inputs with
+       a zero minimum delay need hold repair of about the insertion delay.
+     - Every port budget counts from the mean clock arrival at the
+       registers, with the propagated tree. Input hold repair is inside the
+       hold-buffer budget.
+     - whole sign-off timing at SS and FF on the final layout; cell report
+       of hold buffers on input-port paths
+     - met: see runs/r10

@@ -377,7 +377,8 @@ Reset of one domain alone
 Core reset (``rst_n``):
 
 * every tag is invalidated and every quad in flight is dropped without a
-  result; descriptors and both counters become 0;
+  result; descriptors and both counters become 0, so software must program
+  the descriptors again before it sends quads;
 * ``sc_req_ready``, ``sc_res_valid``, ``l2_req_valid`` and ``l2_fill_ready``
   are low from the edge that applies reset until the logic has left it;
 * the L2 side shares ``clk`` and ``rst_n``, so outstanding tile requests are
