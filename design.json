@@ -83,7 +83,8 @@
       "+test=review",
       "+test=registers",
       "+test=status",
-      "+test=hazards"
+      "+test=hazards",
+      "+test=survivors"
     ]
   },
   "spec": "doc/interface.rst",

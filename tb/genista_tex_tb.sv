@@ -483,6 +483,7 @@ module genista_tex_tb;
   // tests
 
   `include "genista_tex_tb_tests.svh"
+  `include "genista_tex_tb_survivors.svh"
 
   initial begin
     int seed;
@@ -504,6 +505,7 @@ module genista_tex_tb;
       "registers": test_registers();
       "status":    test_status();
       "hazards":   test_hazards();
+      "survivors": test_survivors();
       default:     fail($sformatf("unknown test %s", test_name));
     endcase
     wait_idle();
