@@ -109,3 +109,14 @@ means the run did not reach that stage.
      - 0
      - see record
      - r09_final_signoff.rst
+   * - r10
+     - r09 layout, commit 6d1a03f
+     - complete whole sign-off; fails sdc (scan ports have no functional
+       limit) and faults (equivalence search out of time under load)
+     - +27.4
+     - 0
+     - +6.5 (shift removal, FF)
+     - 0
+     - 0 judged
+     - 10,246 placed
+     - r10_whole_signoff.rst
