@@ -345,8 +345,11 @@ A write of ``DESCn_LO`` is staged; descriptor n takes both words at once when
 not the staged one. A quad samples the descriptor that was in use when the
 quad was accepted, for all its passes and replays.
 
-A tile look-up is made for each distinct tile of each 3x3 window that the
-merge stage issues, replays included, so a pass makes one to sixteen look-ups.
+A window looks up each distinct tile that holds a texel it serves, that is a
+texel of the pass inside the window and not served by an earlier window or
+round. Replays are windows like any other, so a replay looks up only the
+tiles of the texels still unserved, and a pass makes one to sixteen
+look-ups.
 Each look-up adds one to ``HIT_COUNT`` if the tile is present with all four
 beats, and one to ``MISS_COUNT`` otherwise (newly allocated, still pending, or
 no victim free). Both counters wrap at 2^32. A clear takes effect after any
