@@ -45,6 +45,9 @@ module tex_lane_scheduler
   logic [INDEX_W-1:0]                  queue_head;
   logic [INDEX_W-1:0]                  queue_tail;
   logic [COUNT_W-1:0]                  queue_count;
+  lane_kind_t                          head_kind;
+  logic [ENTRY_W-1:0]                  head_entry;
+  logic                                head_generation;
 
   // next job, with its own copy of the fields so that its entry can be reused
   logic                 stage_valid;
@@ -89,7 +92,8 @@ module tex_lane_scheduler
 
   assign active_busy = active_left != '0;
 
-  // lane_ready counts every quad already on lane_cmd, so one job may hold a grant
+  // lane_ready promises room for two quads beyond those on lane_cmd, so the
+  // staged job and the queue head may each hold a grant
   assign grant = stage_valid && !stage_granted && lane_ready;
 
   assign stage_xbar   = (xbar.valid && xbar.entry == stage_entry) ? xbar.write : '0;
@@ -109,6 +113,41 @@ module tex_lane_scheduler
   assign start = stage_valid && !active_busy && (stage_granted || grant) && texels_ready &&
                  (stage_kind != LANE_SECOND || forward || results_ready);
 
+  // grant of the queue head
+  logic head_granted;
+  logic head_grant;
+
+  assign head_grant = queue_count != '0 && !head_granted && lane_ready && stage_valid &&
+                      (stage_granted || grant);
+
+  // staged job sure to start next cycle
+  // its last write is at most one cycle away and the active job ends now.
+  // the stage counts its own cycles to XB, because a new pass in its entry
+  // restarts the entry's count.
+  logic [2:0]           stage_xbar_wait;
+  logic                 second_due;
+  logic                 stage_due;
+  logic [TRF_DEPTH-1:0] head_clear;
+
+  always_comb begin
+    if (stage_kind != LANE_SECOND || results_ready) begin
+      second_due = 1'b1;
+    end else if (active_left == 2'd1) begin
+      second_due = active_kind == LANE_FIRST && active_partner == stage_entry;
+    end else begin
+      second_due = active_left == 2'd0 && forward;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage_due <= 1'b0;
+    end else begin
+      stage_due <= stage_valid && !start && (stage_granted || grant) && active_left <= 2'd1 &&
+                   stage_xbar_wait == '0 && second_due;
+    end
+  end
+
   // entries whose last read comes before a pass admitted now reaches XB.
   // a new pass writes its entry five cycles on, so the staged job must start
   // within two cycles (three commands of a delayed pass two: within one).
@@ -126,7 +165,22 @@ module tex_lane_scheduler
       reader_clear[e] = (active_busy && active_entry == ENTRY_W'(e) && active_generation == generation[e]) ||
                         (stage_valid && stage_entry == ENTRY_W'(e) && stage_generation == generation[e] &&
                          (stage_granted || grant) && in_time &&
-                         !(active_busy && active_entry == ENTRY_W'(e)));
+                         !(active_busy && active_entry == ENTRY_W'(e))) ||
+                        head_clear[e];
+    end
+  end
+
+  // queue head taken into the stage this cycle
+  // stage_due promises that the staged job starts now, so the head is copied
+  // out of its entry before a new pass can change it, and with its grant it
+  // starts within three cycles. the staged job must be on another entry, or
+  // its last read would pass the generation test of the new occupant.
+  always_comb begin
+    for (int e = 0; e < TRF_DEPTH; e++) begin
+      head_clear[e] = stage_due && queue_count != '0 && stage_entry != ENTRY_W'(e) &&
+                      head_entry == ENTRY_W'(e) && head_generation == generation[e] &&
+                      head_kind != LANE_SECOND && xbar_wait[e] <= 3'd2 &&
+                      (head_granted || head_grant);
     end
   end
 
@@ -332,6 +386,27 @@ module tex_lane_scheduler
     end
   end
 
+  logic [2:0] load_xbar_wait;
+
+  always_comb begin
+    load_xbar_wait = '0;
+    for (int e = 0; e < TRF_DEPTH; e++) begin
+      if (load_entry == ENTRY_W'(e)) begin
+        load_xbar_wait = xbar_wait[e];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage_xbar_wait <= '0;
+    end else if (load) begin
+      stage_xbar_wait <= load_xbar_wait != '0 ? load_xbar_wait - 3'd1 : '0;
+    end else if (stage_xbar_wait != '0) begin
+      stage_xbar_wait <= stage_xbar_wait - 3'd1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stage_valid   <= 1'b0;
@@ -339,7 +414,7 @@ module tex_lane_scheduler
       stage_results <= 1'b0;
     end else if (stage_open) begin
       stage_valid   <= load;
-      stage_granted <= 1'b0;
+      stage_granted <= pop && (head_granted || head_grant);
       stage_results <= load_results;
     end else begin
       stage_granted <= stage_granted || grant;
@@ -380,6 +455,39 @@ module tex_lane_scheduler
   function automatic logic [INDEX_W-1:0] next_index(input logic [INDEX_W-1:0] index);
     return (index == INDEX_W'(TRF_DEPTH - 1)) ? '0 : index + INDEX_W'(1);
   endfunction
+
+  // copy of the head fields, which keeps the head mux off the entry reuse path
+  logic [INDEX_W-1:0] head_index_next;
+  logic [INDEX_W-1:0] second_tail;
+
+  assign head_index_next = pop ? next_index(queue_head) : queue_head;
+  assign second_tail     = enqueue[0] ? next_index(queue_tail) : queue_tail;
+
+  always_ff @(posedge clk) begin
+    if (enqueue[0] && queue_tail == head_index_next) begin
+      head_kind       <= push_kind[0];
+      head_entry      <= push_entry[0];
+      head_generation <= push_generation[0];
+    end else if (enqueue[1] && second_tail == head_index_next) begin
+      head_kind       <= push_kind[1];
+      head_entry      <= push_entry[1];
+      head_generation <= push_generation[1];
+    end else begin
+      head_kind       <= queue_kind[head_index_next];
+      head_entry      <= queue_entry[head_index_next];
+      head_generation <= queue_generation[head_index_next];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_granted <= 1'b0;
+    end else if (pop) begin
+      head_granted <= 1'b0;
+    end else if (head_grant) begin
+      head_granted <= 1'b1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -444,5 +552,12 @@ module tex_lane_scheduler
 
   assert property (@(posedge clk) disable iff (!rst_n)
     queue_count <= COUNT_W'(TRF_DEPTH));
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !stage_due || start);
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    queue_count == '0 || (head_kind == queue_kind[queue_head] && head_entry == queue_entry[queue_head] &&
+                          head_generation == queue_generation[queue_head]));
 
 endmodule

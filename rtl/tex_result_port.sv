@@ -1,7 +1,7 @@
 module tex_result_port
   import tex_pkg::*;
 #(
-  parameter int DEPTH = 4
+  parameter int DEPTH = 5
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -129,7 +129,8 @@ module tex_result_port
   // credits
   // a quad holds a credit from its first command until it leaves. the command
   // now on lane_cmd counts at once, so a grant taken in the same cycle never
-  // shares the last credit with it.
+  // shares the last credit with it. lane_ready leaves room for two quads,
+  // because the lane scheduler may hold two grants.
   assign pending_next = pending + COUNT_W'(issue) - COUNT_W'(pop);
 
   always_ff @(posedge clk) begin
@@ -139,8 +140,8 @@ module tex_result_port
       ready_issue <= 1'b1;
     end else begin
       pending     <= pending_next;
-      ready_idle  <= pending_next < COUNT_W'(DEPTH);
-      ready_issue <= pending_next < COUNT_W'(DEPTH - 1);
+      ready_idle  <= pending_next < COUNT_W'(DEPTH - 1);
+      ready_issue <= pending_next < COUNT_W'(DEPTH - 2);
     end
   end
 
