@@ -43,7 +43,7 @@ endfunction
 // them get their fills soon and return, and the others wait while a stream
 // of hits runs. which entries the waiting quads keep is not visible at the
 // ports, so every choice of the waiting quads among the four is tried.
-task automatic survivor_hits_beside_misses(int waiting_count);
+task automatic survivor_hits_beside_misses(int waiting_count, int filter = FILTER_BILINEAR, real limit = 2.01);
   descriptor_t desc = make_descriptor(35'h0_0090_0000, 1'b0, 1'b0, 6, 6);
 
   set_traffic(100, 100, 100, 100, 2, 12, 0);
@@ -60,6 +60,11 @@ task automatic survivor_hits_beside_misses(int waiting_count);
     for (int y = 0; y < 16; y += 4) begin
       for (int x = 0; x < 16; x += 4) begin
         issue(make_quad(0, FILTER_BILINEAR, real'(x) + 1.5, real'(y) + 1.5, 1.0, 1.0));
+      end
+    end
+    if (filter == FILTER_TRILINEAR) begin
+      for (int i = 0; i < 96; i++) begin
+        issue(make_quad(0, filter, 1.5 + real'((3 * i) % 13), 1.5 + real'((5 * i) % 13), 1.0, 1.0, 0, 77));
       end
     end
     wait_idle();
@@ -94,7 +99,7 @@ task automatic survivor_hits_beside_misses(int waiting_count);
     recorded_requests.delete();
     recording = 1'b1;
     for (int i = 0; i < 96; i++) begin
-      issue(make_quad(0, FILTER_BILINEAR, 1.5 + real'((3 * i) % 13), 1.5 + real'((5 * i) % 13), 1.0, 1.0));
+      issue(make_quad(0, filter, 1.5 + real'((3 * i) % 13), 1.5 + real'((5 * i) % 13), 1.0, 1.0, 0, 77));
     end
     while (request_queue.size() > 0 || sc_req_valid || in_flight_count > waiting_count) begin
       @(posedge clk);
@@ -105,7 +110,7 @@ task automatic survivor_hits_beside_misses(int waiting_count);
     if (l2.requests != requests) begin
       fail($sformatf("stream on resident tiles requested %0d tiles", l2.requests - requests));
     end
-    if (rate > 2.01) begin
+    if (rate > limit) begin
       fail($sformatf("hits every %.3f cycles with quads %b of four waiting for fills", rate, 4'(placement)));
     end
 
@@ -177,9 +182,10 @@ task automatic survivor_replay_lookups();
 endtask
 
 // the texel register file has five entries, so three quads that wait for fills must leave
-// the hit rate alone, as two do
+// the hit rate alone, as two do, and a trilinear stream needs two entries a quad
 task automatic test_survivors();
   survivor_hits_beside_misses(2);
   survivor_hits_beside_misses(3);
+  survivor_hits_beside_misses(2, FILTER_TRILINEAR, 4.01);
   survivor_replay_lookups();
 endtask
