@@ -177,8 +177,17 @@ A hitting pass is written at XB and read in the two following cycles, so it
 occupies its entry for three cycles. The merge stage gives a new pass an entry
 whose last lane read is scheduled before the new pass reaches XB, so two
 entries carry hits at full rate and ``TRF_DEPTH`` - 2 entries can hold quads
-that wait for fills without slowing hits. A trilinear quad takes two entries
-at once when its pass one is admitted.
+that wait for fills without slowing bilinear and point hits. An entry's last
+lane read counts as scheduled once its job is on the lanes, is the staged
+job that will start within two cycles, or is the job at the head of the
+queue in the cycle in which the staged job is sure to start. Each of these
+jobs holds its own result-port credit, so a stall at the result port cannot
+delay it past the new pass's crossbar write, and the result port keeps five
+quads for that reason. A trilinear quad takes two entries at once when its
+pass one is admitted, and its second entry is held until pass one's results
+are written back. Trilinear hits therefore need more free entries than
+bilinear ones: beside two waiting quads at depth 5 they come back every
+5.975 cycles instead of 4 (bench run survivors, a listed miss).
 
 Each lane writes its pass-one results into the second entry and also keeps
 them in a two-entry register, one per pixel of the lane. The trilinear lerp
