@@ -506,6 +506,7 @@ module genista_tex_tb;
       "status":    test_status();
       "hazards":   test_hazards();
       "survivors": test_survivors();
+      "capacity":  test_capacity();
       default:     fail($sformatf("unknown test %s", test_name));
     endcase
     wait_idle();

@@ -182,10 +182,15 @@ task automatic survivor_replay_lookups();
 endtask
 
 // the texel register file has five entries, so three quads that wait for fills must leave
-// the hit rate alone, as two do, and a trilinear stream needs two entries a quad
+// the hit rate alone, as two do
 task automatic test_survivors();
   survivor_hits_beside_misses(2);
   survivor_hits_beside_misses(3);
-  survivor_hits_beside_misses(2, FILTER_TRILINEAR, 4.01);
   survivor_replay_lookups();
+endtask
+
+// trilinear hits beside two waiting quads, which leave three entries for a stream that takes
+// two a quad
+task automatic test_capacity();
+  survivor_hits_beside_misses(2, FILTER_TRILINEAR, 4.01);
 endtask
