@@ -7,7 +7,7 @@ ROUTE_INPUTS := $(FLOW_DIR)/5_shift.odb $(BACKEND_SETUP) flow/route.tcl
 FINISH_INPUTS := $(FLOW_DIR)/6_route.odb $(BACKEND_SETUP) flow/finish.tcl
 ECO_INPUTS := $(FLOW_DIR)/7_final.odb $(FLOW_DIR)/7_final.spef $(BACKEND_SETUP) flow/eco.tcl
 
-.PHONY: scan cts route finish eco gds scan_shift final_picture
+.PHONY: scan cts route finish eco gds scan_shift final_picture final_checks
 
 # backend_stage: log name, command, script
 define backend_stage
@@ -80,3 +80,12 @@ $(FLOW_DIR)/genista_tex_final.png: $(FLOW_DIR)/final.def flow/picture.tcl
 	convert $(FLOW_DIR)/final_full.png -resize 560x -colors 32 $@
 
 final_picture: $(FLOW_DIR)/genista_tex_final.png
+
+# the project's own checks on the final layout, extracted wires at the slow corner
+final_checks: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.spef $(FLOW_DIR)/final.v
+	DEF=$(FLOW_DIR)/final.def SPEF=$(FLOW_DIR)/final.spef openroad -no_init -no_splash -exit scripts/clock_tree.tcl \
+	  > $(FLOW_DIR)/final_clock_tree.log 2>&1; status=$$?; tail -n 2 $(FLOW_DIR)/final_clock_tree.log; exit $$status
+	DEF=$(FLOW_DIR)/final.def SPEF=$(FLOW_DIR)/final.spef openroad -no_init -no_splash -exit scripts/trf_timing.tcl \
+	  > $(FLOW_DIR)/final_trf_timing.log 2>&1; status=$$?; tail -n 3 $(FLOW_DIR)/final_trf_timing.log; exit $$status
+	python3 scripts/check_cells.py $(FLOW_DIR)/final.v
+	python3 scripts/check_floorplan.py $(FLOW_DIR)/3_place.def
