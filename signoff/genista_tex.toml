@@ -117,8 +117,8 @@ command = "tools/xcheck.sh"
 says = "unknown after reset: sc_req_ready"
 
 [[fault]]
-name = "equivalence_swapped_gate"
-build = "make equivalence-inputs && sed -i '0,/AND2x2_ASAP7_75t_L /s//OR2x2_ASAP7_75t_L /' build/equivalence/inputs/netlist.v"
+name = "equivalence_inverted_output"
+build = "make equivalence-inputs && python3 tests/cases/equivalence/invert_output.py build/equivalence/inputs/netlist.v sc_req_ready"
 command = "make equivalence"
 says = "the placed netlist differs from the RTL"
 
