@@ -76,7 +76,8 @@ Units
      - ``tex_front``
      - IN, AG1, AG2
      - three-deep request queue that keeps each request until the merge stage
-       admits its last pass; descriptor read, level clamp, pass-two halving;
+       admits its last pass, with the descriptor copied at acceptance; level
+       clamp, pass-two halving;
        footprints, extent, five candidate windows with in-window masks and
        positions
    * - merge and entry control
@@ -112,10 +113,10 @@ Pipeline
      - Work
    * - IN
      - 1
-     - request queue
+     - request queue, descriptor of the slot copied in the acceptance cycle
    * - AG1
      - 2
-     - descriptor read by slot, level clamp, pass-two halving, level geometry
+     - level clamp from the queued descriptor, pass-two halving, level geometry
        and base tile address
    * - AG2
      - 3
