@@ -181,12 +181,42 @@ task automatic survivor_replay_lookups();
   end
 endtask
 
+// hits against a result port that stalls
+//
+// the port is held off for stretches of different length while hitting quads keep coming, so
+// that results wait in every slot of the result queue before they leave
+task automatic survivor_result_stalls();
+  descriptor_t desc = make_descriptor(35'h0_00B0_0000, 1'b0, 1'b0, 5, 5);
+  int errors_before = total_errors();
+
+  survivor_restart(2, desc);
+  set_traffic(100, 100, 100, 100, 2, 12, 0);
+  for (int i = 0; i < 16; i++) begin
+    issue(make_quad(2, FILTER_BILINEAR, 1.5 + real'((7 * i) % 29), 1.5 + real'((11 * i) % 29), 1.0, 1.0));
+  end
+  wait_idle();
+
+  for (int stall = 1; stall <= 24; stall += 3) begin
+    for (int i = 0; i < 12; i++) begin
+      issue(make_quad(2, (i % 3 == 2) ? FILTER_TRILINEAR : FILTER_BILINEAR, 1.5 + real'((5 * i + stall) % 29),
+                      1.5 + real'((3 * i + 2 * stall) % 29), 1.0, 1.0, 0, 90));
+    end
+    wait_cycles(6);
+    result_ready_pct = 0;
+    wait_cycles(stall);
+    result_ready_pct = 100;
+    wait_idle();
+  end
+  $display("survivors: result port stalled for 1 to 22 cycles under hits, errors %0d", total_errors() - errors_before);
+endtask
+
 // the texel register file has five entries, so three quads that wait for fills must leave
 // the hit rate alone, as two do
 task automatic test_survivors();
   survivor_hits_beside_misses(2);
   survivor_hits_beside_misses(3);
   survivor_replay_lookups();
+  survivor_result_stalls();
 endtask
 
 // trilinear hits beside two waiting quads, which leave three entries for a stream that takes
