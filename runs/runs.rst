@@ -120,3 +120,13 @@ means the run did not reach that stage.
      - 0 judged
      - 10,246 placed
      - r10_whole_signoff.rst
+   * - r11
+     - commit 6b1fb9b (entry-reuse fix)
+     - whole sign-off: OPEN, only the sdc items of signoff/pending
+     - +4.8
+     - 0
+     - +9.0 (FF)
+     - 0
+     - 0 judged
+     - 10,389 placed
+     - r11_whole_signoff.rst
