@@ -52,12 +52,17 @@ set c [expr {4.0 * $core_margin * $core_margin - $core_area}]
 set die_height [expr {($b + sqrt($b * $b - 4.0 * $aspect_ratio * $c)) / (2.0 * $aspect_ratio)}]
 set die_height [snap $die_height $row_height]
 set die_width [snap [expr {$die_height * $aspect_ratio}] $site_width]
+puts [format "outline at %.0f%%: die %.3f x %.3f um" [expr {100.0 * $target_utilization}] $die_width $die_height]
+if {[info exists frozen_die]} {
+  lassign $frozen_die die_width die_height
+}
 set core_left $core_margin
 set core_bottom $core_margin
 set core_right [expr {$die_width - $core_margin}]
 set core_top [expr {$die_height - $core_margin}]
-puts [format "cell area %.1f um2, macro area %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um" \
-  $cell_area $macro_area [expr {$core_right - $core_left}] [expr {$core_top - $core_bottom}] $die_width $die_height]
+puts [format "cell area %.1f um2, macro area %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um, utilization %.1f%%" \
+  $cell_area $macro_area [expr {$core_right - $core_left}] [expr {$core_top - $core_bottom}] $die_width $die_height \
+  [expr {100.0 * ($cell_area + $macro_area) / (($core_right - $core_left) * ($core_top - $core_bottom))}]]
 
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \

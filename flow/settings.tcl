@@ -37,6 +37,8 @@ set sdc_file constraints/func.sdc
 # floorplan
 set target_utilization 0.46
 set aspect_ratio 1.4
+# outline fixed at RTL freeze, where the frozen RTL's synthesized area gave it at 46%
+set frozen_die {196.182 140.130}
 set core_margin 2.16
 set site asap7sc7p5t
 set sram_master fakeram7_128x64
