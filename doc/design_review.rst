@@ -205,4 +205,4 @@ frozen RTL and fail on a stand-in RTL that carries the matching fault.
        hold-buffer budget.
      - whole sign-off timing at SS and FF on the final layout; cell report
        of hold buffers on input-port paths
-     - met: see runs/r10
+     - met: see runs/r12

@@ -6,6 +6,13 @@ core. Each copy is a hard macro with its own GDS, LEF, scan netlist and
 Liberty views at SS and FF. This page lists what the top must provide and what
 it can rely on.
 
+Outline
+-------
+
+The block is a rectangle of 196.182 x 140.130 um (1.4:1), fixed at RTL
+freeze, with its origin at the lower left corner. The abstract LEF gives its
+pins and obstructions, and signals stay on M1 to M7.
+
 Clocks and resets
 -----------------
 
