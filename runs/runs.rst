@@ -130,3 +130,14 @@ means the run did not reach that stage.
      - 0 judged
      - 10,389 placed
      - r11_whole_signoff.rst
+   * - r12
+     - commit 0721044 (outline fixed at RTL freeze)
+     - whole sign-off of the final layout: OPEN, only the sdc items of
+       signoff/pending
+     - +66.6
+     - 0
+     - +8.5 (FF)
+     - 0
+     - 0 judged
+     - 10,363 placed
+     - r12_whole_signoff.rst
