@@ -152,3 +152,20 @@ Open and unchecked
 
 Static IR drop 1.87% on VDD and 1.78% on VSS with each SRAM at 3 mW; power
 68.7 mW on the workload's activity; coverage 100% of lines and branches.
+
+Directed runs and their limits
+------------------------------
+
+The bench runs hazards and survivors were added after r10, and both pass in
+this run. Each case of hazards was also run on a stand-in RTL with the
+matching fault, which failed. Their known limits:
+
+* hazards case 1 counts a pass two behind another quad's pass one only by
+  its late return, a latency signature of the present pipeline (5 of 150
+  trials reach that order); flushes are not visible at the ports.
+* hazards case 2 accepts either descriptor for a quad taken during the
+  about 20 cycles of the upper-word write.
+* hazards case 3 cannot see a write that took effect and was wiped by the
+  same core reset; reset edges are kept 40 ps off clock edges.
+* survivors judges the register-file capacity with one-window bilinear
+  streams; the trilinear case is ``make capacity``, which fails.
