@@ -8,7 +8,7 @@ include tools/backend.mk
 include flow/backend.mk
 include flow/views.mk
 
-.PHONY: test ci-function ci-early check-cases model reference signoff capacity
+.PHONY: test ci-function ci-early check-cases model reference signoff release
 
 # continuous integration
 test: ci-function ci-flow equivalence ci-early floorplan-cases check-cases
@@ -24,10 +24,6 @@ check-cases:
 	python3 scripts/check_cells.py tests/cases/cells/good.def
 	python3 scripts/check_cells.py tests/cases/cells/good.v
 
-# trilinear hits beside waiting quads, a listed miss kept out of the sign-off's bench
-capacity:
-	tools/bench_run.sh capacity
-
 # reference model and protocol models
 reference:
 	python3 -m unittest discover -s model -p 'test_*.py'
@@ -35,6 +31,14 @@ reference:
 model:
 	$(MAKE) -C model
 
-# whole sign-off of the routed block
-signoff:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
+# whole sign-off of the routed block, rebuilt from the checkout
+# synthesis, layout to GDS with both timing rounds, and the views come first, then the
+# project's own checks on the same layout, and the sign-off records its figures
+signoff: gds views
+	$(MAKE) final_checks
+	$(MAKE) scan_shift
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --record
+
+# release bars on the signed-off layout
+release: gds views
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --release --out build/signoff/release

@@ -1,6 +1,5 @@
 BUILD ?= ../build/model
 THREADS ?= 4
-CPUS ?= 0-3
 TIME_LIMIT ?= 300
 RUMUR ?= rumur
 CC = cc
@@ -20,7 +19,7 @@ $(BUILD)/%.verifier: $(BUILD)/%.c
 	$(CC) $(CFLAGS) -o $@ $< -lpthread
 
 $(BUILD)/%.log: $(BUILD)/%.verifier
-	timeout $(TIME_LIMIT) taskset -c $(CPUS) $< > $@.part 2>&1 || { grep -v 'thread [0-9]*:' $@.part | tail -60; exit 1; }
+	timeout $(TIME_LIMIT) $< > $@.part 2>&1 || { grep -v 'thread [0-9]*:' $@.part | tail -60; exit 1; }
 	grep -q 'No error found' $@.part
 	mv $@.part $@
 	@echo "$*: $$(grep -A2 'State Space Explored' $@ | tail -1)"
