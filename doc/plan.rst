@@ -274,6 +274,12 @@ Area and outline
    * - core outline at 1.4:1
      - about 186 x 133 um
 
+The planned count is 52,000 standard cells. The sign-off limits give 104,000
+cells, which is not a target but the ceiling from which the size check allows
+at most 1.5 times, set at twice the estimate because synthesis settings alone
+move the count by half. The design is sized to the estimate through
+``TRF_DEPTH``.
+
 The outline is fixed at RTL freeze from the synthesized area of the frozen
 RTL. The figures of the current netlist are in runs/.
 

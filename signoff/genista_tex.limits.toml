@@ -48,6 +48,29 @@ driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
 [[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 0.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "clk"
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "test_mode"
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
 name = "*"
 modes = ["shift"]
 input_ns = [0.0, 4.0]
@@ -80,3 +103,8 @@ max = 18
 [[goal]]
 figure = "workload_hit_rate_pct"
 value = "bench_hit_rate_pct"
+
+[[goal]]
+figure = "die_area_um2"
+min = 27490
+max = 27492
