@@ -177,25 +177,54 @@ the entry control beside it.
 A hitting pass is written at XB and read in the two following cycles, so it
 occupies its entry for three cycles. The merge stage gives a new pass an entry
 whose last lane read is scheduled before the new pass reaches XB, so two
-entries carry hits at full rate and ``TRF_DEPTH`` - 2 entries can hold quads
-that wait for fills without slowing bilinear and point hits. An entry's last
-lane read counts as scheduled once its job is on the lanes, is the staged
-job that will start within two cycles, or is the job at the head of the
-queue in the cycle in which the staged job is sure to start. Each of these
-jobs holds its own result-port credit, so a stall at the result port cannot
-delay it past the new pass's crossbar write, and the result port keeps five
-quads for that reason. A trilinear quad takes two entries at once when its
-pass one is admitted, and its second entry is held until pass one's results
-are written back. Trilinear hits therefore need more free entries than
-bilinear ones: beside two waiting quads at depth 5 they come back every
-5.975 cycles instead of 4 (bench run survivors, a listed miss).
+entries carry hits at full rate, bilinear, point or trilinear. An entry's last
+lane read counts as scheduled once its job is on the lanes, is the staged job
+that will start within two cycles, or is the job at the head of the queue in
+the cycle in which the staged job starts. A lane read in the same cycle as an
+XB write to the entry still sees the old texels. Each of these jobs holds its
+own result-port credit, so a stall at the result port cannot delay it past the
+new pass's crossbar write, and the result port keeps five quads for that
+reason.
 
-Each lane writes its pass-one results into the second entry and also keeps
-them in a two-entry register, one per pixel of the lane. The trilinear lerp
-takes pass one from that register only when the pass that entered the lanes
-just before was the same quad's pass one. Every other pass two, whether it
-was delayed by a miss or follows another quad's pass one, loads the stored
-results from its entry in one extra lane cycle, after they have been written.
+The other ``TRF_DEPTH`` - 2 entries can hold quads that wait for fills without
+slowing hits. A bilinear or point quad that waits holds one entry, and so does
+a trilinear quad whose pass two waits, because pass one's job runs and frees
+its entry. A trilinear quad whose pass one waits holds two entries once its
+pass two has been admitted.
+
+The two passes of a trilinear quad are admitted one after the other, and each
+takes one entry when it is admitted, like a bilinear pass. No other new pass
+can be admitted between them, so pass two gets the next entry that becomes
+free, and it never takes its own pass one's entry. Pass one's four results are
+written back by the lanes, and where they go is decided when pass one's job
+starts on the lanes:
+
+* If pass two was admitted in an earlier cycle, the results go to pass two's
+  entry.
+* Otherwise they go to pass one's own entry, which is then kept after its last
+  texel read until pass two has loaded them. A pass two admitted in the cycle
+  in which its pass one starts therefore finds the results in pass one's
+  entry.
+
+Pass two's job joins the lane queue only once pass one's job is in it, so the
+lanes always see pass one first. Each lane also keeps its pass-one results in
+a two-entry register, one per pixel of the lane. The trilinear lerp takes pass
+one from that register when the job that entered the lanes just before pass
+two was its own pass one, and pass one's results went to pass two's entry.
+Such a pass two needs no stored results, so its entry is given away as early
+as a bilinear one, also while it waits at the head of the queue behind its
+pass one. Every other pass two, whether it was delayed by a miss, follows
+another job, or finds its results in pass one's kept entry, loads the stored
+results in one extra lane cycle after both halves have been written. That load
+frees a kept pass-one entry.
+
+A write-back can reach pass two's entry after that entry has been given to a
+new pass, and the entry can change hands twice before it lands. A write-back
+therefore sets the results-written flags only when the entry still has the
+generation that pass one's job saw at its start, and only for an occupant whose
+own pass one has started with this entry as its target. Its data are harmless,
+because a new occupant's own results come from a pass one that starts after the
+stale write's pass one, and the lanes keep their order.
 
 ``TRF_DEPTH`` is a parameter from 3 to 6. It was set from the first full
 synthesis to the depth whose cell count is nearest 52,000 (see runs/).
@@ -227,9 +256,9 @@ An entry moves from free to look-up when a pass is admitted, to done when
 every needed texel has been served, or to miss at the end of a round with
 texels still unserved; a missed entry replays, and a done entry is freed
 after its last lane read. A done entry may be given to a new pass early, when
-its last lane read is scheduled before the new pass reaches XB, but an entry
-that holds a trilinear pass two, or whose lane commands are still going out,
-is given away only after its last lane read has been issued. The entry
+its last lane read is scheduled before the new pass reaches XB. A pass two that
+must load stored results, or a pass one kept for its results, is given away
+only after its last read has been issued. The entry
 records the tiles it waits for in its hold vector from the look-up
 on, so none of them can be evicted. When every held tile has its four beats
 written, the entry replays ahead of new passes: its stored request runs
