@@ -2,13 +2,13 @@ Protocol models
 ===============
 
 The tag array, victim allocation, holds, TRF admission and entry assignment,
-the flush for replays, trilinear's pair of entries and the fills form a
-protocol whose state is read in one stage of the cache pipeline and written in
-a later one. The APB crossing and the L2 port carry messages across clock and
-reset domains. Both are checked as Murphi models in ``model/`` before their
-RTL is written. ``make model`` generates a verifier from each model with
-rumur, compiles it with ``-O2 -mcx16`` and runs it. The generated C and the
-verifiers go to ``build/model/`` and are not kept.
+the flush for replays, the stored pass-one results of trilinear quads and the
+fills form a protocol whose state is read in one stage of the cache pipeline
+and written in a later one. The APB crossing and the L2 port carry messages
+across clock and reset domains. Both are checked as Murphi models in
+``model/`` before their RTL is written. ``make model`` generates a verifier
+from each model with rumur, compiles it with ``-O2 -mcx16`` and runs it. The
+generated C and the verifiers go to ``build/model/`` and are not kept.
 
 A run fails on an assertion, on an invariant, on a read of an undefined field,
 on a liveness property that does not hold, and on a deadlock, which is a state
@@ -34,10 +34,11 @@ the registered state of the previous cycle.
      - pass registers (new pass, or replay of an entry); the footprint is not
        computed
    * - MG
-     - fill bubbles first, then replays, then new passes; admission into free
-       entries; trilinear takes two entries at pass one; no admission while
-       an entry has a no-victim miss; flush of unadmitted passes and rewind of
-       IN when a replay is ready and the pass at MG cannot be admitted
+     - fill bubbles first, then replays, then new passes; every new pass,
+       pass one and pass two included, is admitted into any one free entry;
+       no admission while an entry has a no-victim miss; flush of unadmitted
+       passes and rewind of IN when a replay is ready and the pass at MG
+       cannot be admitted
    * - TA
      - registers the victim candidates (not pending, not held)
    * - TG
@@ -49,20 +50,37 @@ the registered state of the previous cycle.
      - entry write; stalls the window pipeline while the entry still holds
        an earlier pass whose last lane read is not issued
    * - lanes
-     - one command a cycle, two halves a pass, pass-one results written into
-       the second entry, the two-deep pass-one register, LANE_LOAD_FIRST for a
-       delayed pass two, credit towards the result port
+     - one command a cycle and two halves a pass, with credit towards the
+       result port, the two-deep pass-one register and LANE_LOAD_FIRST from
+       the entry that holds the results; pass one's results go to the entry
+       chosen when its job starts, with that entry's generation
    * - L2
      - each allocated slot has an outstanding request, and beats return in any
        order at any cycle through the fill register
 
 A TRF entry is split into the fields that MG and TG use for its newest pass
-(needed, served, hold, no-victim, role) and the fields that XB and the lanes
-use for the pass whose texels it holds (quad, role, partner, complete, lane
-progress). MG may give an entry to a new pass once every texel of the earlier
-pass has been found, and XB then waits for that pass's last lane read. Each
-accepted quad carries a ghost identity, which lets the model check the tag of
-every result and the origin of every pass-one result.
+(needed, served, hold, no-victim, role, pass one's entry) and the fields that
+XB and the lanes use for the pass whose texels it holds (quad, role, pass
+one's entry, complete, lane progress). Beside them it has a kept flag, its
+generation and the pass-one results area with a written flag for each half.
+The generation is modelled as the quad and role of the pass that the entry was
+last given to, which changes whenever MG admits a pass into the entry.
+
+MG may give a bilinear or pass-one entry to a new pass once every texel of its
+pass has been found, and XB then waits for that pass's last lane read. This
+stands for the plan's rule that the last lane read is scheduled, and it allows
+more orders than the RTL does. A pass-two entry is given away when pass two's
+job starts without a load, or after its last lane read when it loads. When
+pass one's job starts on the lanes, the model looks at the registered entry
+state. If pass two holds an entry, the results go there. Otherwise they go to
+pass one's own entry, which is kept until pass two's job starts. A pass two
+that is admitted in that same cycle is not seen. Pass two is never admitted into
+pass one's own entry.
+
+Each accepted quad carries a ghost identity, which lets the model check the
+tag of every result and the origin of every pass-one result. A ghost record
+per quad holds the entry that its pass-one results were sent to, from pass
+one's job start until pass two's job starts.
 
 .. list-table:: Pipeline model sizes
    :header-rows: 1
@@ -87,6 +105,8 @@ every result and the origin of every pass-one result.
      - 1
    * - result port depth
      - 1
+   * - entry given to a new pass
+     - any free entry
 
 The model checks the following properties.
 
@@ -97,13 +117,25 @@ The model checks the following properties.
 * Every hit reads a slot whose data belongs to one of the window's tiles and
   has all its beats written.
 * A lane reads only an entry whose texels all belong to the lane command's
-  quad and are all written.
+  pass and are all written.
+* No new pass is admitted between the two passes of a trilinear quad.
+* An entry that holds pass-one results is not given to another pass before
+  pass two's job has started.
+* A write-back that fails its generation check is never one that pass two
+  still needs.
+* LANE_LOAD_FIRST reads both halves from the entry that pass one's job chose,
+  after both were written there by the same quad's pass one, and never before
+  that pass one's job has started.
 * A pass two is lerped with its own quad's pass-one results, whether they come
   from the lanes' register or from LANE_LOAD_FIRST.
 * A result leaves only for a quad in flight, and the result port never
   overflows.
-* No reachable state is a deadlock, so every accepted quad can go on towards
-  its result.
+* No reachable state is a deadlock.
+* In every reachable state with a quad in flight, no tile request outstanding
+  at the L2 port and an empty fill register, a cycle without a new request
+  and with the result port ready changes the state. This finds a quad that
+  waits forever while the rest of the pipeline drains, which the deadlock
+  check misses as long as new requests can still be accepted.
 
 Message model
 -------------
@@ -161,7 +193,11 @@ The model checks the following properties.
 Results
 -------
 
-The figures below come from ``make model`` with four verifier threads.
+The figures below come from ``make model`` with four verifier threads, run on
+the model of the commit that brings in the present register-file entry rules.
+The same model with pass two allowed into its own pass one's entry stops after
+1,129,126 states with the assertion "pass-one results dropped while pass two
+still needs them" (the last finding below).
 
 .. list-table:: Model runs
    :header-rows: 1
@@ -172,18 +208,17 @@ The figures below come from ``make model`` with four verifier threads.
      - time
      - result
    * - pipeline
-     - 3,764,624
-     - 5,380,520
-     - 55 s
-     - no error, no deadlock
+     - 13,803,252
+     - 20,143,254
+     - 122 s
+     - no error, no deadlock, no stuck quad
    * - messages
      - 267,606
      - 4,164,283
-     - 9 s
+     - 8 s
      - no error, both liveness properties hold
 
-The whole ``make model`` run took 1 minute 27 seconds, including generation
-and compilation.
+The pipeline model's time limit in ``model/Makefile`` is 900 s.
 
 What the models leave out
 -------------------------
@@ -199,14 +234,26 @@ leaves out the following.
   on the no-victim rule, but it never has three quads waiting behind a full
   TRF with IN full.
 * A tile arrives in one beat, so no slot is ever partly filled.
-* The lanes are one stage deep, so pass-one results reach the second entry one
-  cycle after their lane command.
+* The lanes are one stage deep, so pass-one results reach their entry one
+  cycle after their lane command. Pass two's job cannot start before then,
+  so no write-back lands after pass two has given up the entry that holds
+  its results, and the generation check never has a stale write to reject.
+  A stale write needs more lane stages, as the RTL has.
 * A round is a single window, and pass two of a trilinear quad touches a
   single tile.
 * Every-quad-returns is checked as freedom from deadlock (rumur's stuttering
-  check) instead of as a liveness property, because the liveness proof over
-  the cut model took longer than five minutes. A livelock, in which passes
-  keep replaying without any quad returning, is therefore not checked.
+  check) and by the check that a cycle with nothing to come from outside
+  changes the state, instead of as a liveness property. A liveness property
+  that every accepted quad can return was tried at these sizes, on a copy of
+  an earlier version of the model. Rumur explored 15.7
+  million states in about four minutes and then proves the property in
+  single-threaded passes over them, which had not finished after a further
+  21 minutes. A livelock, in which passes keep replaying or being
+  flushed without any quad returning, is therefore not checked.
+* Any free entry can be given to a new pass, which covers every priority that
+  the RTL may use. The model gives a bilinear or pass-one entry away as soon
+  as every texel of its pass has been found, and lets XB wait for the old
+  pass's last lane read, while the RTL waits until that read is scheduled.
 
 Neither model contains data values, coordinates, wrap, the merge of texels
 into windows, the crossbar, descriptors or the counters. The message model
@@ -218,18 +265,22 @@ delay is covered only by the free interleaving of the two clocks.
 Findings and decisions
 ----------------------
 
-Each item below is a rule that the RTL must follow. The first four were
-found as counterexamples (listed in the next section) and fixed in the models.
-The others were decided while writing the models.
+Each item below is a rule that the RTL must follow. The first four and the
+last were found as counterexamples (the first four are listed in the next
+section) and fixed in the models. The others were decided while writing the
+models.
 
 #. TG masks, besides the previous cycle's allocations, every tag that the
    previous window looked up. TA registers its candidates while that window
    is still in TG, so a tile that it hits is not yet seen as held.
-#. A TRF entry that holds a trilinear pass two is given to a new pass only
-   after its last lane read is issued. Any other entry can be given as soon as
-   every texel of its pass has been found, and XB then stalls until the old
-   pass's last lane read is issued. A new quad's pass one would otherwise
-   write its results into the entry before the old pass two has read its own.
+#. A TRF entry that holds a trilinear pass two is given to a new pass when
+   pass two's job starts without LANE_LOAD_FIRST, and otherwise only after
+   its last lane read is issued. An entry kept for pass-one results is given
+   only after pass two's job has started. Any other entry can be given as
+   soon as every texel of its pass has been found, and XB then stalls until
+   the old pass's last lane read is issued. A new quad's pass one would
+   otherwise write its results into the entry before the old pass two has
+   read its own.
 #. The merge stage flushes the unadmitted passes when the pass at MG cannot be
    admitted and a replay is either ready or already in AG1 or AG2.
 #. The request synchronizer on the core side is not cleared by the core
@@ -240,7 +291,7 @@ The others were decided while writing the models.
    harmless (234,199 states, no error).
 #. A TRF entry keeps two sets of control fields. MG and TG use the needed,
    served, hold and no-victim fields of the newest pass. The quad tag, role,
-   partner entry and lane progress are written at XB and belong to the pass
+   pass one's entry and lane progress are written at XB and belong to the pass
    whose texels the entry holds.
 #. A tag's pending bit for a beat is cleared when the beat is written in the
    SA cycle of its bubble, not when the fill register takes it.
@@ -262,6 +313,31 @@ The others were decided while writing the models.
    core can act on the request that is already in its synchronizer. The rule
    that the core never acts on a withdrawn request holds for a PSLVERR
    withdrawal, where the core is in reset.
+#. The entry for pass one's results is chosen from the registered state when
+   pass one's first lane command issues. A kept entry is released when pass
+   two's job starts, with or without LANE_LOAD_FIRST, because a pass two that
+   follows its pass one straight on the lanes takes the results from the
+   lanes' register.
+#. A write-back stores its data whatever its generation, and only the written
+   flag is guarded. Giving an entry to a pass clears its written flags, and
+   this clear wins over a write-back that lands in the same cycle.
+#. LANE_LOAD_FIRST reads from pass one's entry while that entry is kept for
+   the same quad, and from pass two's own entry otherwise.
+#. Pass two never takes its own pass one's entry. Without this rule the
+   results are lost when pass two is admitted into that entry in the cycle in
+   which pass one's job starts. The job start reads the registered state,
+   finds no entry for pass two, keeps its own entry and sends its write-back
+   with pass one's generation. The admission in that cycle gives the entry a
+   new generation and clears its written flags, so the write-back fails its
+   check and, unless pass two follows its pass one straight on the lanes,
+   pass two waits forever. The trace takes 19 cycles: trilinear quad A has
+   pass one missing in entry 0 and pass two in entry 1, and trilinear quad B
+   has pass one hitting in entry 2, which MG may reuse once its texels are
+   found. A's replay passes MG ahead of B's pass two, which is then admitted
+   into entry 2 in the cycle in which B's pass one starts on the lanes, and
+   the first write-back is rejected in the next cycle. With the rule, B's
+   pass two waits for another entry while entry 2 is kept, and loads the
+   results from it.
 
 Counterexamples as bench tests
 ------------------------------

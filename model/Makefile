@@ -1,6 +1,6 @@
 BUILD ?= ../build/model
 THREADS ?= 4
-TIME_LIMIT ?= 300
+TIME_LIMIT ?= 900
 RUMUR ?= rumur
 CC = cc
 CFLAGS = -O2 -mcx16

@@ -37,7 +37,7 @@ type
     filter: filter_t;
     sent: 0..2;
     admitted: 0..2;
-    second_entry: entry_t;
+    first_entry: entry_t;
   end;
 
   pass_t: record
@@ -85,7 +85,6 @@ type
     quad: quad_t;
     role: role_t;
     partner: entry_t;
-    has_pass: boolean;
     needed: tile_set_t;
     served: tile_set_t;
     hold: tag_set_t;
@@ -101,9 +100,25 @@ type
     started: boolean;
   end;
 
-  results_t: record
+  -- stands in for the entry's generation, which changes whenever the entry is given to a pass
+  owner_t: record
     quad: quad_t;
+    role: role_t;
+  end;
+
+  keep_t: record
+    valid: boolean;
+    quad: quad_t;
+  end;
+
+  results_t: record
+    quad: array [half_t] of quad_t;
     written: array [half_t] of boolean;
+  end;
+
+  home_t: record
+    valid: boolean;
+    entry: entry_t;
   end;
 
   lane_command_t: record
@@ -113,11 +128,41 @@ type
     half: half_t;
     quad: quad_t;
     result_entry: entry_t;
+    result_owner: owner_t;
+    loaded: array [half_t] of quad_t;
   end;
 
   next_command_t: record
     kind: next_kind_t;
     command: lane_command_t;
+  end;
+
+  snapshot_t: record
+    in_queue: array [in_index_t] of request_t;
+    in_count: in_count_t;
+    ag1: pass_t;
+    ag2: pass_t;
+    mg: pass_t;
+    pipe: array [stage_t] of window_t;
+    previous_lookup: tag_set_t;
+    round_robin: tag_t;
+    tags: array [tag_t] of tag_entry_t;
+    data: array [tag_t] of data_word_t;
+    l2_outstanding: array [tag_t] of beat_set_t;
+    fill: fill_register_t;
+    front: array [entry_t] of front_t;
+    back: array [entry_t] of back_t;
+    owner: array [entry_t] of owner_t;
+    kept: array [entry_t] of keep_t;
+    results: array [entry_t] of results_t;
+    lanes: array [lane_stage_t] of lane_command_t;
+    next_command: next_command_t;
+    last_first: lane_command_t;
+    lane_keep: array [half_t] of quad_t;
+    out_queue: array [0..OUT_DEPTH-1] of quad_t;
+    out_count: out_count_t;
+    live: array [quad_t] of boolean;
+    home: array [quad_t] of home_t;
   end;
 
 var
@@ -135,6 +180,8 @@ var
   fill: fill_register_t;
   front: array [entry_t] of front_t;
   back: array [entry_t] of back_t;
+  owner: array [entry_t] of owner_t;
+  kept: array [entry_t] of keep_t;
   results: array [entry_t] of results_t;
   lanes: array [lane_stage_t] of lane_command_t;
   next_command: next_command_t;
@@ -143,6 +190,38 @@ var
   out_queue: array [0..OUT_DEPTH-1] of quad_t;
   out_count: out_count_t;
   live: array [quad_t] of boolean;
+  home: array [quad_t] of home_t;
+
+function snapshot(): snapshot_t;
+var s: snapshot_t;
+begin
+  s.in_queue := in_queue;
+  s.in_count := in_count;
+  s.ag1 := ag1;
+  s.ag2 := ag2;
+  s.mg := mg;
+  s.pipe := pipe;
+  s.previous_lookup := previous_lookup;
+  s.round_robin := round_robin;
+  s.tags := tags;
+  s.data := data;
+  s.l2_outstanding := l2_outstanding;
+  s.fill := fill;
+  s.front := front;
+  s.back := back;
+  s.owner := owner;
+  s.kept := kept;
+  s.results := results;
+  s.lanes := lanes;
+  s.next_command := next_command;
+  s.last_first := last_first;
+  s.lane_keep := lane_keep;
+  s.out_queue := out_queue;
+  s.out_count := out_count;
+  s.live := live;
+  s.home := home;
+  return s;
+end;
 
 function passes(filter: filter_t): 1..2;
 begin
@@ -163,7 +242,7 @@ end;
 function held(s: tag_t): boolean;
 begin
   for e: entry_t do
-    if front[e].busy & front[e].has_pass & front[e].hold[s] then return true; end;
+    if front[e].busy & front[e].hold[s] then return true; end;
   end;
   if pipe[2].kind = LOOKUP & pipe[2].read[s] then return true; end;
   return false;
@@ -172,7 +251,7 @@ end;
 function any_no_victim(): boolean;
 begin
   for e: entry_t do
-    if front[e].busy & front[e].has_pass & front[e].no_victim then return true; end;
+    if front[e].busy & front[e].no_victim then return true; end;
   end;
   return false;
 end;
@@ -196,7 +275,7 @@ end;
 function replay_ready(e: entry_t): boolean;
 var unserved: boolean;
 begin
-  if !front[e].busy | !front[e].has_pass then return false; end;
+  if !front[e].busy then return false; end;
   unserved := false;
   for t: tile_t do
     if front[e].needed[t] & !front[e].served[t] then unserved := true; end;
@@ -214,14 +293,57 @@ begin
   return (ag1.valid & ag1.replay) | (ag2.valid & ag2.replay);
 end;
 
+function entry_free(e: entry_t): boolean;
+begin
+  return !front[e].busy & !kept[e].valid;
+end;
+
 function free_entries(): 0..ENTRY_COUNT;
 var n: 0..ENTRY_COUNT;
 begin
   n := 0;
   for e: entry_t do
-    if !front[e].busy then n := n + 1; end;
+    if entry_free(e) then n := n + 1; end;
   end;
   return n;
+end;
+
+function pass_two_admitted(q: quad_t): boolean;
+begin
+  return exists r: entry_t do front[r].busy & front[r].quad = q & front[r].role = SECOND end;
+end;
+
+function pass_two_entry(q: quad_t): entry_t;
+begin
+  for r: entry_t do
+    if front[r].busy & front[r].quad = q & front[r].role = SECOND then return r; end;
+  end;
+  error "pass two has no entry";
+end;
+
+-- pass one's results stay in its own entry only while that entry is kept for this quad
+function results_source(e: entry_t): entry_t;
+var first: entry_t;
+begin
+  first := back[e].partner;
+  if kept[first].valid & kept[first].quad = back[e].quad then return first; end;
+  return e;
+end;
+
+function results_in_use(e: entry_t): boolean;
+begin
+  if lanes[1].valid & lanes[1].kind = LANE_LOAD_FIRST & lanes[1].result_entry = e then return true; end;
+  if exists l: lane_stage_t do lanes[l].valid & lanes[l].kind = LANE_FIRST & lanes[l].result_entry = e end then return true; end;
+  return next_command.kind = NEXT_HALF_ONE & next_command.command.kind = LANE_FIRST & next_command.command.result_entry = e;
+end;
+
+function lane_role(k: lane_kind_t): role_t;
+begin
+  switch k
+  case LANE_SINGLE: return SINGLE;
+  case LANE_FIRST: return FIRST;
+  else return SECOND;
+  end;
 end;
 
 function find_request(q: quad_t): in_count_t;
@@ -234,16 +356,30 @@ begin
   return IN_DEPTH;
 end;
 
+-- pass two never takes its own pass one's entry, which may have to keep pass one's results
+function slot_allowed(e: entry_t): boolean;
+var i: in_count_t;
+begin
+  if !entry_free(e) then return false; end;
+  if mg.valid & !mg.replay & mg.second then
+    i := find_request(mg.quad);
+    if i < IN_DEPTH then
+      if in_queue[i].first_entry = e then return false; end;
+    end;
+  end;
+  return true;
+end;
+
+
 function admissible(): boolean;
 var i: in_count_t;
 begin
   if !mg.valid then return false; end;
   if mg.replay then return true; end;
   if any_no_victim() then return false; end;
-  if mg.second then return true; end;
   i := find_request(mg.quad);
   assert i < IN_DEPTH "new pass without its request";
-  return free_entries() >= passes(in_queue[i].filter);
+  return exists e: entry_t do slot_allowed(e) end;
 end;
 
 function results_pending(): 0..OUT_DEPTH+4;
@@ -266,7 +402,7 @@ var e: entry_t;
 begin
   if pipe[4].kind != LOOKUP then return false; end;
   e := pipe[4].entry;
-  return back[e].active & back[e].quad != pipe[4].quad;
+  return back[e].active & (back[e].quad != pipe[4].quad | back[e].role != pipe[4].role);
 end;
 
 -- the footprint is drawn only in the cycle that admits the pass, so a stalled pass carries none
@@ -308,12 +444,43 @@ begin
   in_count := in_count - 1;
 end;
 
-procedure issue_lane(c: lane_command_t);
-var e: entry_t;
+procedure issue_lane(c: lane_command_t; job_start: boolean);
+var e: entry_t; first: entry_t;
 begin
   e := c.entry;
   lanes[1] := c;
   back[e].started := true;
+
+  -- pass one keeps its entry when pass two had no entry in the registered state
+  if c.kind = LANE_FIRST & c.half = 0 then
+    if c.result_owner.role = FIRST then
+      assert c.result_entry = e "pass one kept an entry other than its own";
+      kept[e].valid := true;
+      kept[e].quad := c.quad;
+    end;
+    home[c.quad].valid := true;
+    home[c.quad].entry := c.result_entry;
+  end;
+
+  -- pass two releases a kept entry when its job starts, and gives up its own entry early if it needs no load
+  if job_start & (c.kind = LANE_SECOND | c.kind = LANE_LOAD_FIRST) then
+    assert home[c.quad].valid "pass two started before its pass one";
+    if c.kind = LANE_LOAD_FIRST then
+      assert home[c.quad].entry = c.result_entry "pass two loads from an entry its pass one did not write";
+    end;
+    first := back[e].partner;
+    if kept[first].valid & kept[first].quad = c.quad then
+      undefine kept[first];
+      kept[first].valid := false;
+    end;
+    undefine home[c.quad];
+    home[c.quad].valid := false;
+    if c.kind = LANE_SECOND then
+      assert front[e].busy & front[e].quad = c.quad & front[e].role = SECOND "pass two lost its entry before its job";
+      clear_front(e);
+    end;
+  end;
+
   if c.kind = LANE_LOAD_FIRST then
     next_command.kind := NEXT_SECOND;
     next_command.command := c;
@@ -332,26 +499,27 @@ begin
     else
       clear_command(last_first);
     end;
-    if c.kind = LANE_SECOND then
+    if c.kind = LANE_SECOND & front[e].busy & front[e].quad = c.quad & front[e].role = SECOND then
       clear_front(e);
-      undefine results[e];
-      results[e].written[0] := false;
-      results[e].written[1] := false;
     end;
   end;
 end;
 
 procedure choose_lane(var c: lane_command_t);
-var e: entry_t;
+var s: entry_t;
 begin
   clear_command(c);
+
+  -- pass two straight behind its own pass one
   if last_first.valid then
-    e := last_first.result_entry;
-    if back[e].active & !back[e].started & back[e].quad = last_first.quad & back[e].complete then
-      c.valid := true; c.kind := LANE_SECOND; c.entry := e; c.half := 0; c.quad := back[e].quad;
-      return;
+    for e: entry_t do
+      if !c.valid & back[e].active & !back[e].started & back[e].complete & back[e].role = SECOND & back[e].quad = last_first.quad then
+        c.valid := true; c.kind := LANE_SECOND; c.entry := e; c.half := 0; c.quad := back[e].quad;
+      end;
     end;
+    if c.valid then return; end;
   end;
+
   for e: entry_t do
     if back[e].active & !back[e].started & back[e].complete then
       switch back[e].role
@@ -360,11 +528,19 @@ begin
         return;
       case FIRST:
         c.valid := true; c.kind := LANE_FIRST; c.entry := e; c.half := 0; c.quad := back[e].quad;
-        c.result_entry := back[e].partner;
+        -- registered state only, so a pass two admitted in this same cycle is not seen
+        if pass_two_admitted(c.quad) then
+          c.result_entry := pass_two_entry(c.quad);
+        else
+          c.result_entry := e;
+        end;
+        c.result_owner := owner[c.result_entry];
         return;
       case SECOND:
-        if results[e].written[0] & results[e].written[1] then
+        s := results_source(e);
+        if results[s].written[0] & results[s].written[1] then
           c.valid := true; c.kind := LANE_LOAD_FIRST; c.entry := e; c.half := 0; c.quad := back[e].quad;
+          c.result_entry := s;
           return;
         end;
       end;
@@ -377,7 +553,7 @@ var e: entry_t; looked: tag_set_t; found: boolean; victim: tag_t; chosen: boolea
     allocated: tag_set_t; hold: tag_set_t; read: tag_set_t; no_victim: boolean; all_served: boolean;
 begin
   e := w.entry;
-  assert front[e].busy & front[e].quad = w.quad & front[e].has_pass "lookup for an entry that its pass does not own";
+  assert front[e].busy & front[e].quad = w.quad & front[e].role = w.role "lookup for an entry that its pass does not own";
   for s: tag_t do looked[s] := false; allocated[s] := false; hold[s] := false; read[s] := false; end;
   no_victim := false;
 
@@ -445,7 +621,7 @@ begin
   pipe[1].read := read;
   pipe[1].last := all_served;
   undefine pipe[1].candidates;
-  -- a pass-two entry is kept until its last lane read, because a new quad's pass one would write its results there
+  -- pass two keeps its entry until its job shows whether it loads stored results
   if all_served & front[e].role != SECOND then clear_front(e); end;
 end;
 
@@ -475,6 +651,9 @@ begin
     clear_front(e);
     undefine back[e];
     back[e].active := false;
+    undefine owner[e];
+    undefine kept[e];
+    kept[e].valid := false;
     undefine results[e];
     results[e].written[0] := false;
     results[e].written[1] := false;
@@ -486,15 +665,20 @@ begin
   undefine lane_keep;
   undefine out_queue;
   out_count := 0;
-  for q: quad_t do live[q] := false; end;
+  for q: quad_t do
+    live[q] := false;
+    undefine home[q];
+    home[q].valid := false;
+  end;
 end;
 
-ruleset first_tile: tile_t; second_tile: tile_t do
+ruleset first_tile: tile_t; second_tile: tile_t; slot: entry_t do
 rule "footprint"
-  admission_due() & (!mg.second | first_tile = second_tile)
+  admission_due() & (!mg.second | first_tile = second_tile) & slot_allowed(slot)
 ==>
 begin
   mg.chosen := true;
+  mg.entry := slot;
   for t: tile_t do
     mg.tiles[t] := (t = first_tile | t = second_tile);
   end;
@@ -510,9 +694,16 @@ rule "clock"
 ==>
 var stall: boolean; admit: boolean; flush: boolean; lane_ready: boolean; lane: lane_command_t; finished: lane_command_t;
     replay_entry: entry_t; replay_found: boolean; candidates: tag_set_t; protected: tag_set_t; i: in_count_t;
-    e: entry_t; e2: entry_t; q: quad_t; found: boolean; s: tag_t; b: beat_t;
+    e: entry_t; t: entry_t; h: half_t; q: quad_t; found: boolean; s: tag_t; b: beat_t;
     next_ag1: pass_t; move_ag2: boolean; move_mg: boolean; move_ag1: boolean; issued: boolean;
+    quiet: boolean; before: snapshot_t; job_start: boolean;
 begin
+  -- with nothing left to come from outside, a live quad must keep something moving
+  quiet := offer = 0 & fill_choice = 0 & result_ready = (out_count > 0) & fill.state = FILL_EMPTY
+           & (forall r: tag_t do forall k: beat_t do !l2_outstanding[r][k] end end)
+           & (exists r: quad_t do live[r] end);
+  if quiet then before := snapshot(); end;
+
   -- decisions on the registered state
   issued := false;
   stall := xb_stall();
@@ -524,7 +715,13 @@ begin
   -- a replay already in ag1 or ag2 counts as ready, or it waits forever behind the pass it would free
   flush := mg.valid & !mg.replay & !admit & !stall & fill.state != FILL_WAITING & (replay_found | replay_in_flight());
   lane_ready := results_pending() < OUT_DEPTH;
+  if admit & !mg.replay then
+    assert entry_free(mg.entry) "new pass given a busy entry";
+    assert forall r: quad_t do !(home[r].valid & home[r].entry = mg.entry) end "stored pass-one results given to another pass before pass two loaded them";
+    assert forall k: in_index_t do k >= in_count | in_queue[k].admitted = 0 | (mg.second & in_queue[k].quad = mg.quad) end "new pass admitted between the two passes of a trilinear quad";
+  end;
   clear_command(lane);
+  job_start := next_command.kind = NEXT_NONE;
   if next_command.kind != NEXT_NONE then
     lane := next_command.command;
     lane.valid := true;
@@ -550,9 +747,11 @@ begin
   if lanes[1].valid then
     e := lanes[1].entry;
     if lanes[1].kind = LANE_LOAD_FIRST then
-      assert results[e].quad = lanes[1].quad & results[e].written[0] & results[e].written[1] "stored pass-one results read before they were written";
+      t := lanes[1].result_entry;
+      assert forall k: half_t do results[t].written[k] & results[t].quad[k] = lanes[1].quad end "pass two loaded results that its own pass one did not write";
+      lanes[1].loaded := results[t].quad;
     else
-      assert back[e].quad = lanes[1].quad & back[e].complete "lane read of texels that its quad has not written";
+      assert back[e].quad = lanes[1].quad & back[e].role = lane_role(lanes[1].kind) & back[e].complete "lane read of texels that its pass has not written";
     end;
   end;
   finished := lanes[LANE_STAGES];
@@ -560,13 +759,18 @@ begin
     e := finished.entry;
     switch finished.kind
     case LANE_FIRST:
-      e2 := finished.result_entry;
-      results[e2].quad := finished.quad;
-      results[e2].written[finished.half] := true;
-      lane_keep[finished.half] := finished.quad;
+      t := finished.result_entry;
+      h := finished.half;
+      -- the data land whatever the generation, only the written flag is guarded
+      results[t].quad[h] := finished.quad;
+      if !isundefined(owner[t].quad) & owner[t].quad = finished.result_owner.quad & owner[t].role = finished.result_owner.role then
+        results[t].written[h] := true;
+      else
+        assert !(home[finished.quad].valid & home[finished.quad].entry = t) "pass-one results dropped while pass two still needs them";
+      end;
+      lane_keep[h] := finished.quad;
     case LANE_LOAD_FIRST:
-      lane_keep[0] := results[e].quad;
-      lane_keep[1] := results[e].quad;
+      lane_keep := finished.loaded;
     case LANE_SECOND:
       assert lane_keep[finished.half] = finished.quad "pass two lerped with another quad's pass-one result";
     end;
@@ -580,7 +784,7 @@ begin
     if l > 1 then lanes[LANE_STAGES + 2 - l] := lanes[LANE_STAGES + 1 - l]; end;
   end;
   clear_command(lanes[1]);
-  if lane.valid then issue_lane(lane); end;
+  if lane.valid then issue_lane(lane, job_start); end;
 
   -- cache pipeline
   if !stall then
@@ -591,7 +795,7 @@ begin
         back[e].active := true;
         back[e].quad := pipe[4].quad;
         back[e].role := pipe[4].role;
-        if pipe[4].role != SINGLE then back[e].partner := pipe[4].partner; end;
+        if pipe[4].role = SECOND then back[e].partner := pipe[4].partner; end;
         back[e].complete := false;
         back[e].started := false;
       end;
@@ -650,49 +854,40 @@ begin
         pipe[0].entry := e;
         pipe[0].quad := front[e].quad;
         pipe[0].role := front[e].role;
-        if front[e].role != SINGLE then pipe[0].partner := front[e].partner; end;
-        for t: tile_t do
-          pipe[0].tiles[t] := front[e].needed[t] & !front[e].served[t];
+        if front[e].role = SECOND then pipe[0].partner := front[e].partner; end;
+        for k: tile_t do
+          pipe[0].tiles[k] := front[e].needed[k] & !front[e].served[k];
         end;
       else
         i := find_request(mg.quad);
+        e := mg.entry;
+        front[e].busy := true;
+        front[e].quad := mg.quad;
         if mg.second then
-          e := in_queue[i].second_entry;
-          assert front[e].busy & front[e].quad = mg.quad & front[e].role = SECOND & !front[e].has_pass "pass two without its entry";
+          assert in_queue[i].admitted = 1 "pass two admitted before its pass one";
+          front[e].role := SECOND;
+          front[e].partner := in_queue[i].first_entry;
+        elsif in_queue[i].filter = TRILINEAR then
+          front[e].role := FIRST;
+          in_queue[i].first_entry := e;
         else
-          found := false;
-          for r: entry_t do
-            if !found & !front[r].busy then found := true; e := r; end;
-          end;
-          front[e].busy := true;
-          front[e].quad := mg.quad;
           front[e].role := SINGLE;
-          if in_queue[i].filter = TRILINEAR then
-            found := false;
-            for r: entry_t do
-              if !found & !front[r].busy then found := true; e2 := r; end;
-            end;
-            front[e].role := FIRST;
-            front[e].partner := e2;
-            front[e2].busy := true;
-            front[e2].quad := mg.quad;
-            front[e2].role := SECOND;
-            front[e2].partner := e;
-            front[e2].has_pass := false;
-            in_queue[i].second_entry := e2;
-          end;
         end;
-        front[e].has_pass := true;
         front[e].no_victim := false;
-        for t: tile_t do
-          front[e].needed[t] := mg.tiles[t];
-          front[e].served[t] := false;
+        for k: tile_t do
+          front[e].needed[k] := mg.tiles[k];
+          front[e].served[k] := false;
         end;
         for r: tag_t do front[e].hold[r] := false; end;
+        owner[e].quad := mg.quad;
+        owner[e].role := front[e].role;
+        undefine results[e];
+        results[e].written[0] := false;
+        results[e].written[1] := false;
         pipe[0].entry := e;
         pipe[0].quad := mg.quad;
         pipe[0].role := front[e].role;
-        if front[e].role != SINGLE then pipe[0].partner := front[e].partner; end;
+        if front[e].role = SECOND then pipe[0].partner := front[e].partner; end;
         pipe[0].tiles := front[e].needed;
         in_queue[i].admitted := in_queue[i].admitted + 1;
         if in_queue[i].admitted = passes(in_queue[i].filter) then remove_request(i); end;
@@ -763,7 +958,7 @@ begin
       in_queue[in_count].filter := (offer = 2 ? TRILINEAR : BILINEAR);
       in_queue[in_count].sent := 0;
       in_queue[in_count].admitted := 0;
-      undefine in_queue[in_count].second_entry;
+      undefine in_queue[in_count].first_entry;
       in_count := in_count + 1;
     end;
   end;
@@ -774,9 +969,19 @@ begin
       undefine back[r];
       back[r].active := false;
     end;
+    if entry_free(r) & !back[r].active & !results_in_use(r) & !exists k: stage_t do pipe[k].kind = LOOKUP & pipe[k].entry = r end then
+      undefine owner[r];
+      undefine results[r];
+      results[r].written[0] := false;
+      results[r].written[1] := false;
+    end;
   end;
   if next_command.kind = NEXT_NONE & !last_first.valid & forall l: lane_stage_t do !lanes[l].valid end then
     undefine lane_keep;
+  end;
+
+  if quiet then
+    assert before != snapshot() "pipeline stopped with a quad in flight and no fill outstanding";
   end;
 end;
 end;
