@@ -84,7 +84,8 @@
       "+test=registers",
       "+test=status",
       "+test=hazards",
-      "+test=survivors"
+      "+test=survivors",
+      "+test=capacity"
     ]
   },
   "spec": "doc/interface.rst",

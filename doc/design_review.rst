@@ -206,3 +206,78 @@ frozen RTL and fail on a stand-in RTL that carries the matching fault.
      - whole sign-off timing at SS and FF on the final layout; cell report
        of hold buffers on input-port paths
      - met: see runs/r12
+
+Register-file entry rules
+-------------------------
+
+The entry rules were changed so that pass two takes its entry at its own
+admission and pass one's results go where pass two's admission allows. The
+changed plan was read against the requirements by a reviewer who had only
+those two documents, and gave six cases. Each fix is in the plan and in the
+RTL, and the bench runs below pass on it at ``TRF_DEPTH`` 3, 4, 5 and 6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 28 18 12
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R21
+     - A pass one keeps its results because its pass two is held back by a
+       no-victim miss. Pass two is admitted later and reaches the lanes
+       right behind pass one, takes pass one from the lane register and
+       never loads, so the kept entry is never freed.
+     - serious
+     - The lane register serves pass two only when pass one's results went
+       to pass two's entry. A pass two whose results are in pass one's kept
+       entry always loads them, and the load frees that entry.
+     - pipeline model; bench ``test=review`` and ``test=random`` at depths
+       3 to 6
+     - passes
+   * - R22
+     - Pass one's job starts in the cycle in which its pass two is admitted,
+       possibly into pass one's own entry. Two readings give either stale
+       flags for pass two or a kept entry that is also handed out.
+     - serious
+     - The start reads pass two's admission from registered state, so a
+       pass two admitted in that cycle finds the results in pass one's kept
+       entry. Pass two never takes its own pass one's entry.
+     - pipeline model (same-cycle case); bench ``test=capacity`` and
+       ``test=random``
+     - passes
+   * - R23
+     - A pass two that is done before its pass one reaches the head of the
+       lane queue and waits for results whose pass one is behind it.
+     - serious
+     - Pass two's job joins the queue only once pass one's job is in it.
+     - pipeline model; bench ``test=hazards`` case 1
+     - passes
+   * - R24
+     - "The head of the queue in the cycle in which the staged job is sure
+       to start" read as the cycle before the start lets a loading pass two
+       delay the head past a new pass's XB write.
+     - moderate
+     - The plan names the cycle in which the staged job starts, and says
+       that a read in the cycle of an XB write sees the old texels.
+     - bench ``test=survivors`` and ``test=capacity``
+     - passes
+   * - R25
+     - A trilinear quad whose pass one waits for a fill holds two entries,
+       so ``TRF_DEPTH`` - 2 such quads leave one entry for hits.
+     - moderate
+     - The plan states the capacity in entries: a waiting trilinear quad
+       whose pass one waits counts twice, any other waiting quad once.
+     - bench ``test=capacity`` (a trilinear quad with a waiting pass one
+       beside a bilinear one)
+     - listed limit
+   * - R26
+     - If pass two recognised its pass one by the quad tag, a repeated tag
+       would let it blend with another quad's results.
+     - minor
+     - Pass two recognises its pass one by entry and generation.
+     - bench ``test=hazards`` case 1
+     - passes

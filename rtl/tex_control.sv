@@ -77,6 +77,22 @@ module tex_control
   logic [1:0][ENTRY_W-1:0]        push_entry;
   logic [1:0][ENTRY_W-1:0]        push_partner;
   logic [1:0]                     push_generation;
+  logic [1:0]                     push_bound;
+  logic [1:0]                     push_partner_generation;
+  logic                           bind_valid;
+  logic [ENTRY_W-1:0]             bind_first;
+  logic                           bind_first_generation;
+  logic [ENTRY_W-1:0]             bind_second;
+  logic                           bind_second_generation;
+  logic                           keep_valid;
+  logic [ENTRY_W-1:0]             keep_entry;
+  logic                           keep_generation;
+  logic                           taken_valid;
+  logic [ENTRY_W-1:0]             taken_entry;
+  logic                           target_valid;
+  logic [ENTRY_W-1:0]             target_entry;
+  logic                           target_generation;
+  logic [TRF_DEPTH-1:0]           results_elsewhere;
   logic [TRF_DEPTH-1:0]           reader_clear;
   logic                           read_last;
   logic [ENTRY_W-1:0]             read_last_entry;
@@ -106,6 +122,11 @@ module tex_control
     .admit_partner        (admit_partner),
     .issue                (issue),
     .issue_entry          (issue_entry),
+    .bind_valid           (bind_valid),
+    .bind_first           (bind_first),
+    .bind_first_generation  (bind_first_generation),
+    .bind_second          (bind_second),
+    .bind_second_generation (bind_second_generation),
     .reusable             (reusable),
     .no_victim_any        (no_victim_any),
     .replay_waiting       (replay_waiting),
@@ -126,6 +147,16 @@ module tex_control
     .push_entry           (push_entry),
     .push_partner         (push_partner),
     .push_generation      (push_generation),
+    .push_bound           (push_bound),
+    .push_partner_generation (push_partner_generation),
+    .keep_valid           (keep_valid),
+    .keep_entry           (keep_entry),
+    .keep_generation      (keep_generation),
+    .taken_valid          (taken_valid),
+    .taken_entry          (taken_entry),
+    .target_valid         (target_valid),
+    .target_entry         (target_entry),
+    .target_generation    (target_generation),
     .reader_clear         (reader_clear),
     .read_last            (read_last),
     .read_last_entry      (read_last_entry),
@@ -137,6 +168,7 @@ module tex_control
     .lod_frac             (lod_frac),
     .tag                  (tag),
     .results_written      (results_written),
+    .results_elsewhere    (results_elsewhere),
     .generation           (generation),
     .xbar_wait            (xbar_wait),
     .busy                 (entry_busy)
@@ -155,6 +187,21 @@ module tex_control
     .push_entry           (push_entry),
     .push_partner         (push_partner),
     .push_generation      (push_generation),
+    .push_bound           (push_bound),
+    .push_partner_generation (push_partner_generation),
+    .bind_valid           (bind_valid),
+    .bind_first           (bind_first),
+    .bind_first_generation  (bind_first_generation),
+    .bind_second          (bind_second),
+    .bind_second_generation (bind_second_generation),
+    .keep_valid           (keep_valid),
+    .keep_entry           (keep_entry),
+    .keep_generation      (keep_generation),
+    .taken_valid          (taken_valid),
+    .taken_entry          (taken_entry),
+    .target_valid         (target_valid),
+    .target_entry         (target_entry),
+    .target_generation    (target_generation),
     .needed               (needed),
     .written              (written),
     .fraction_x           (fraction_x),
@@ -162,6 +209,7 @@ module tex_control
     .lod_frac             (lod_frac),
     .tag                  (tag),
     .results_written      (results_written),
+    .results_elsewhere    (results_elsewhere),
     .generation           (generation),
     .xbar_wait            (xbar_wait),
     .xbar                 (xbar),

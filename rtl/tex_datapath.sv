@@ -24,6 +24,7 @@ module tex_datapath
     lane_kind_t         kind;
     logic               half;
     logic [ENTRY_W-1:0] result_entry;
+    logic               result_generation;
     logic [7:0]         lod_frac;
     logic [7:0]         tag;
   } stage_t;
@@ -78,11 +79,12 @@ module tex_datapath
     end
   end
 
-  assign command.kind         = lane_cmd.kind;
-  assign command.half         = lane_cmd.half;
-  assign command.result_entry = lane_cmd.result_entry;
-  assign command.lod_frac     = lane_cmd.lod_frac;
-  assign command.tag          = lane_cmd.tag;
+  assign command.kind              = lane_cmd.kind;
+  assign command.half              = lane_cmd.half;
+  assign command.result_entry      = lane_cmd.result_entry;
+  assign command.result_generation = lane_cmd.result_generation;
+  assign command.lod_frac          = lane_cmd.lod_frac;
+  assign command.tag               = lane_cmd.tag;
 
   assign stage_enable = {stage_valid[2:1], lane_cmd.valid};
   assign stage_input  = {stage[2], stage[1], command};
@@ -131,9 +133,10 @@ module tex_datapath
   end
 
   // pass-one write-back
-  assign lane_write.valid = stage_valid[3] & (stage[3].kind == LANE_FIRST);
-  assign lane_write.entry = stage[3].result_entry;
-  assign lane_write.half  = stage[3].half;
+  assign lane_write.valid      = stage_valid[3] & (stage[3].kind == LANE_FIRST);
+  assign lane_write.entry      = stage[3].result_entry;
+  assign lane_write.generation = stage[3].result_generation;
+  assign lane_write.half       = stage[3].half;
 
   // result port
   // a delayed pass two takes its credit with its load command

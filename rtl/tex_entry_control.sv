@@ -15,6 +15,11 @@ module tex_entry_control
   input  logic [ENTRY_W-1:0]              admit_partner,
   input  logic                            issue,
   input  logic [ENTRY_W-1:0]              issue_entry,
+  output logic                            bind_valid,
+  output logic [ENTRY_W-1:0]              bind_first,
+  output logic                            bind_first_generation,
+  output logic [ENTRY_W-1:0]              bind_second,
+  output logic                            bind_second_generation,
   output logic [TRF_DEPTH-1:0]            reusable,
   output logic                            no_victim_any,
   output logic                            replay_waiting,
@@ -38,6 +43,16 @@ module tex_entry_control
   output logic [1:0][ENTRY_W-1:0]         push_entry,
   output logic [1:0][ENTRY_W-1:0]         push_partner,
   output logic [1:0]                      push_generation,
+  output logic [1:0]                      push_bound,
+  output logic [1:0]                      push_partner_generation,
+  input  logic                            keep_valid,
+  input  logic [ENTRY_W-1:0]              keep_entry,
+  input  logic                            keep_generation,
+  input  logic                            taken_valid,
+  input  logic [ENTRY_W-1:0]              taken_entry,
+  input  logic                            target_valid,
+  input  logic [ENTRY_W-1:0]              target_entry,
+  input  logic                            target_generation,
   input  logic [TRF_DEPTH-1:0]            reader_clear,
   input  logic                            read_last,
   input  logic [ENTRY_W-1:0]              read_last_entry,
@@ -50,6 +65,7 @@ module tex_entry_control
   output logic [TRF_DEPTH-1:0][7:0]       lod_frac,
   output logic [TRF_DEPTH-1:0][7:0]       tag,
   output logic [TRF_DEPTH-1:0]            results_written,
+  output logic [TRF_DEPTH-1:0]            results_elsewhere,
   output logic [TRF_DEPTH-1:0]            generation,
   output logic [TRF_DEPTH-1:0][2:0]       xbar_wait,
   output logic                            busy
@@ -57,7 +73,6 @@ module tex_entry_control
 
   typedef enum logic [2:0] {
     ENTRY_FREE,
-    ENTRY_WAIT_PASS,
     ENTRY_LOOKUP,
     ENTRY_MISS,
     ENTRY_REPLAY,
@@ -73,6 +88,11 @@ module tex_entry_control
   entry_state_t [TRF_DEPTH-1:0]           state;
   role_t [TRF_DEPTH-1:0]                  role;
   logic [TRF_DEPTH-1:0][ENTRY_W-1:0]      partner;
+  logic [TRF_DEPTH-1:0]                   partner_generation;
+  logic [TRF_DEPTH-1:0]                   bound;
+  logic [TRF_DEPTH-1:0]                   kept;
+  logic [TRF_DEPTH-1:0]                   taken;
+  logic [TRF_DEPTH-1:0]                   expecting;
   logic [TRF_DEPTH-1:0]                   no_victim;
   logic [TRF_DEPTH-1:0]                   no_victim_round;
   logic [TRF_DEPTH-1:0][1:0]              results;
@@ -105,54 +125,65 @@ module tex_entry_control
   // lane jobs of a finished pass
   role_t              lookup_role;
   logic [ENTRY_W-1:0] lookup_partner;
+  logic               lookup_partner_generation;
+  logic               lookup_bound;
   logic               lookup_first_queued;
   logic               lookup_generation;
   entry_state_t       partner_state;
   logic               partner_queued;
-  logic               partner_generation;
+  logic               partner_generation_now;
 
   always_comb begin
-    lookup_role         = ROLE_SINGLE;
-    lookup_partner      = '0;
-    lookup_first_queued = 1'b0;
-    lookup_generation   = 1'b0;
+    lookup_role               = ROLE_SINGLE;
+    lookup_partner            = '0;
+    lookup_partner_generation = 1'b0;
+    lookup_bound              = 1'b0;
+    lookup_first_queued       = 1'b0;
+    lookup_generation         = 1'b0;
     for (int e = 0; e < TRF_DEPTH; e++) begin
       if (lookup_entry == ENTRY_W'(e)) begin
-        lookup_role         = role[e];
-        lookup_partner      = partner[e];
-        lookup_first_queued = first_queued[e];
-        lookup_generation   = generation[e];
+        lookup_role               = role[e];
+        lookup_partner            = partner[e];
+        lookup_partner_generation = partner_generation[e];
+        lookup_bound              = bound[e];
+        lookup_first_queued       = first_queued[e];
+        lookup_generation         = generation[e];
       end
     end
 
-    partner_state      = ENTRY_FREE;
-    partner_queued     = 1'b0;
-    partner_generation = 1'b0;
+    partner_state          = ENTRY_FREE;
+    partner_queued         = 1'b0;
+    partner_generation_now = 1'b0;
     for (int e = 0; e < TRF_DEPTH; e++) begin
       if (lookup_partner == ENTRY_W'(e)) begin
-        partner_state      = state[e];
-        partner_queued     = queued[e];
-        partner_generation = generation[e];
+        partner_state          = state[e];
+        partner_queued         = queued[e];
+        partner_generation_now = generation[e];
       end
     end
   end
 
-  // pass two waits until pass one is queued, so the lanes see pass one first
+  // pass two waits until pass one is queued, so the lanes see pass one first.
+  // a pass one's partner is known only once its pass two has been admitted.
   always_comb begin
-    push_valid         = '0;
-    push_kind          = {LANE_SECOND, LANE_SINGLE};
-    push_entry[0]      = lookup_entry;
-    push_partner[0]    = lookup_partner;
-    push_generation[0] = lookup_generation;
-    push_entry[1]      = lookup_partner;
-    push_partner[1]    = lookup_entry;
-    push_generation[1] = partner_generation;
+    push_valid                 = '0;
+    push_kind                  = {LANE_SECOND, LANE_SINGLE};
+    push_entry[0]              = lookup_entry;
+    push_partner[0]            = lookup_partner;
+    push_generation[0]         = lookup_generation;
+    push_bound[0]              = lookup_bound;
+    push_partner_generation[0] = lookup_partner_generation;
+    push_entry[1]              = lookup_partner;
+    push_partner[1]            = lookup_entry;
+    push_generation[1]         = partner_generation_now;
+    push_bound[1]              = 1'b0;
+    push_partner_generation[1] = lookup_generation;
     if (lookup_final) begin
       case (lookup_role)
         ROLE_FIRST: begin
           push_valid[0] = 1'b1;
           push_kind[0]  = LANE_FIRST;
-          push_valid[1] = partner_state == ENTRY_DONE && !partner_queued;
+          push_valid[1] = lookup_bound && partner_state == ENTRY_DONE && !partner_queued;
         end
         ROLE_SECOND: begin
           push_valid[0] = lookup_first_queued;
@@ -166,10 +197,47 @@ module tex_entry_control
     end
   end
 
+  // pass two's admission binds it to its pass one's entry
+  logic admit_partner_kept;
+  logic admit_partner_queued;
+  logic admit_partner_generation;
+  logic admit_generation;
+
+  always_comb begin
+    admit_partner_kept       = 1'b0;
+    admit_partner_queued     = 1'b0;
+    admit_partner_generation = 1'b0;
+    admit_generation         = 1'b0;
+    for (int e = 0; e < TRF_DEPTH; e++) begin
+      if (admit_partner == ENTRY_W'(e)) begin
+        admit_partner_kept       = kept[e];
+        admit_partner_queued     = queued[e];
+        admit_partner_generation = generation[e];
+      end
+      if (admit_entry == ENTRY_W'(e)) begin
+        admit_generation = generation[e];
+      end
+    end
+  end
+
+  assign bind_valid             = admit_second;
+  assign bind_first             = admit_partner;
+  assign bind_first_generation  = admit_partner_generation;
+  assign bind_second            = admit_entry;
+  assign bind_second_generation = !admit_generation;
+
+  // pass one's results stay in its own entry when its job started before pass two was admitted
+  logic keep_admit_partner;
+  logic push_admit_partner;
+
+  assign keep_admit_partner = keep_valid && keep_entry == admit_partner && keep_generation == admit_partner_generation;
+  assign push_admit_partner = push_valid[0] && push_kind[0] == LANE_FIRST && lookup_entry == admit_partner;
+
   // per entry state
   for (genvar e = 0; e < TRF_DEPTH; e++) begin : g_entry
     logic this_admit;
-    logic this_partner;
+    logic this_bind;
+    logic this_keep;
     logic this_store;
     logic this_lookup;
     logic this_xbar;
@@ -181,16 +249,17 @@ module tex_entry_control
     logic mask_clk;
 
     assign this_admit       = admit && admit_entry == ENTRY_W'(e);
-    assign this_partner     = admit && pass.trilinear && admit_partner == ENTRY_W'(e);
-    assign this_store       = this_admit || (admit_second && issue_entry == ENTRY_W'(e));
+    assign this_bind        = admit_second && admit_partner == ENTRY_W'(e);
+    assign this_keep        = keep_valid && keep_entry == ENTRY_W'(e) && keep_generation == generation[e];
+    assign this_store       = this_admit;
     assign this_lookup      = lookup.valid && lookup_entry == ENTRY_W'(e);
     assign this_xbar        = xbar.valid && xbar.entry == ENTRY_W'(e);
     assign this_replay_sent = replay_valid && replay_ready && replay_entry == ENTRY_W'(e);
     assign this_read_last   = read_last && read_last_entry == ENTRY_W'(e) &&
                               read_last_generation == generation[e];
 
-    // pass two's entry also waits for pass one's results before it is given away
-    assign role_done = role[e] != ROLE_SECOND || results[e] == 2'b11;
+    // a pass one that keeps its results waits until pass two has loaded them
+    assign role_done = role[e] != ROLE_FIRST || !kept[e] || taken[e];
 
     assign reusable[e] = state[e] == ENTRY_FREE ||
                          (state[e] == ENTRY_DONE && role_done && (read_done[e] || reader_clear[e]));
@@ -198,17 +267,23 @@ module tex_entry_control
     // control
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        state[e]           <= ENTRY_FREE;
-        role[e]            <= ROLE_SINGLE;
-        partner[e]         <= '0;
-        generation[e]      <= 1'b0;
-        no_victim[e]       <= 1'b0;
-        no_victim_round[e] <= 1'b0;
-        results[e]         <= '0;
-        first_queued[e]    <= 1'b0;
-        queued[e]          <= 1'b0;
-        read_done[e]       <= 1'b0;
-        xbar_wait[e]       <= '0;
+        state[e]              <= ENTRY_FREE;
+        role[e]               <= ROLE_SINGLE;
+        partner[e]            <= '0;
+        partner_generation[e] <= 1'b0;
+        bound[e]              <= 1'b0;
+        kept[e]               <= 1'b0;
+        taken[e]              <= 1'b0;
+        expecting[e]          <= 1'b0;
+        results_elsewhere[e]  <= 1'b0;
+        generation[e]         <= 1'b0;
+        no_victim[e]          <= 1'b0;
+        no_victim_round[e]    <= 1'b0;
+        results[e]            <= '0;
+        first_queued[e]       <= 1'b0;
+        queued[e]             <= 1'b0;
+        read_done[e]          <= 1'b0;
+        xbar_wait[e]          <= '0;
       end else begin
         // cycles until the window's XB, four after the window register
         if (issue && issue_entry == ENTRY_W'(e)) begin
@@ -221,11 +296,34 @@ module tex_entry_control
           read_done[e] <= 1'b1;
         end
 
-        if (lane_write.valid && lane_write.entry == ENTRY_W'(e)) begin
+        // a write-back counts only for the occupant whose pass one started with this
+        // entry as its target. one generation bit alone could not tell it from a second
+        // new occupant, whose own pass one starts only after the stale write.
+        if (target_valid && target_entry == ENTRY_W'(e) && target_generation == generation[e]) begin
+          expecting[e] <= 1'b1;
+        end
+
+        if (lane_write.valid && lane_write.entry == ENTRY_W'(e) && lane_write.generation == generation[e] &&
+            expecting[e]) begin
           results[e][lane_write.half] <= 1'b1;
         end
 
-        if (push_valid[0] && push_kind[0] == LANE_FIRST && lookup_partner == ENTRY_W'(e)) begin
+        if (this_bind) begin
+          partner[e]            <= admit_entry;
+          partner_generation[e] <= bind_second_generation;
+          bound[e]              <= 1'b1;
+        end
+
+        if (this_keep) begin
+          kept[e] <= 1'b1;
+        end
+
+        if (taken_valid && taken_entry == ENTRY_W'(e)) begin
+          taken[e] <= 1'b1;
+        end
+
+
+        if (push_valid[0] && push_kind[0] == LANE_FIRST && lookup_bound && lookup_partner == ENTRY_W'(e)) begin
           first_queued[e] <= 1'b1;
         end
 
@@ -250,7 +348,7 @@ module tex_entry_control
           state[e] <= ENTRY_REPLAY;
         end
 
-        if ((admit_second || admit_replay) && issue_entry == ENTRY_W'(e)) begin
+        if (admit_replay && issue_entry == ENTRY_W'(e)) begin
           state[e] <= ENTRY_LOOKUP;
         end
 
@@ -259,23 +357,29 @@ module tex_entry_control
         end
 
         // a new occupant
-        if (this_admit || this_partner) begin
-          state[e]           <= this_admit ? ENTRY_LOOKUP : ENTRY_WAIT_PASS;
-          role[e]            <= !pass.trilinear ? ROLE_SINGLE : (this_admit ? ROLE_FIRST : ROLE_SECOND);
-          partner[e]         <= this_admit ? admit_partner : admit_entry;
-          generation[e]      <= !generation[e];
-          no_victim[e]       <= 1'b0;
-          no_victim_round[e] <= 1'b0;
-          results[e]         <= '0;
-          first_queued[e]    <= 1'b0;
-          queued[e]          <= 1'b0;
-          read_done[e]       <= 1'b0;
+        if (this_admit) begin
+          state[e]              <= ENTRY_LOOKUP;
+          role[e]               <= !pass.trilinear ? ROLE_SINGLE : (pass.second ? ROLE_SECOND : ROLE_FIRST);
+          partner[e]            <= admit_partner;
+          partner_generation[e] <= admit_partner_generation;
+          bound[e]              <= 1'b0;
+          kept[e]               <= 1'b0;
+          taken[e]              <= 1'b0;
+          expecting[e]          <= 1'b0;
+          results_elsewhere[e]  <= pass.second && (admit_partner_kept || keep_admit_partner);
+          generation[e]         <= !generation[e];
+          no_victim[e]          <= 1'b0;
+          no_victim_round[e]    <= 1'b0;
+          results[e]            <= '0;
+          first_queued[e]       <= pass.second && (admit_partner_queued || push_admit_partner);
+          queued[e]             <= 1'b0;
+          read_done[e]          <= 1'b0;
         end
       end
     end
 
     // masks
-    assign mask_enable = this_admit || this_partner || this_lookup || this_xbar || !rst_n;
+    assign mask_enable = this_admit || this_lookup || this_xbar || !rst_n;
 
     tex_clock_gate u_mask_gate (
       .clk         (clk),
@@ -290,7 +394,7 @@ module tex_entry_control
     logic [TAGS-1:0] hold_round_tiles;
 
     always_ff @(posedge mask_clk) begin
-      if (!rst_n || this_admit || this_partner) begin
+      if (!rst_n || this_admit) begin
         served_mask      <= '0;
         written_mask     <= '0;
         hold_tiles       <= '0;
@@ -364,7 +468,7 @@ module tex_entry_control
 
     // checks
     assert property (@(posedge clk) disable iff (!rst_n)
-      !(this_admit || this_partner) || reusable[e]);
+      !this_admit || reusable[e]);
 
     assert property (@(posedge clk) disable iff (!rst_n)
       !(state[e] == ENTRY_FREE || state[e] == ENTRY_DONE) || hold[e] == '0);
@@ -373,11 +477,15 @@ module tex_entry_control
       !this_lookup || state[e] == ENTRY_LOOKUP);
 
     assert property (@(posedge clk) disable iff (!rst_n)
-      !(lane_write.valid && lane_write.entry == ENTRY_W'(e)) || role[e] == ROLE_SECOND);
+      !(lane_write.valid && lane_write.entry == ENTRY_W'(e) && lane_write.generation == generation[e] &&
+        expecting[e]) || role[e] == ROLE_SECOND || (role[e] == ROLE_FIRST && kept[e]));
+
+    assert property (@(posedge clk) disable iff (!rst_n)
+      !this_keep || (role[e] == ROLE_FIRST && !bound[e]));
   end
 
   assert property (@(posedge clk) disable iff (!rst_n)
-    !(admit && pass.trilinear) || admit_entry != admit_partner);
+    !admit_second || admit_entry != admit_partner);
 
   // tiles held for waiting entries
   logic [TAGS-1:0] held_entries;

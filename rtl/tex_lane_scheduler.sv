@@ -12,6 +12,22 @@ module tex_lane_scheduler
   input  logic [1:0][ENTRY_W-1:0]         push_entry,
   input  logic [1:0][ENTRY_W-1:0]         push_partner,
   input  logic [1:0]                      push_generation,
+  input  logic [1:0]                      push_bound,
+  input  logic [1:0]                      push_partner_generation,
+
+  input  logic                            bind_valid,
+  input  logic [ENTRY_W-1:0]              bind_first,
+  input  logic                            bind_first_generation,
+  input  logic [ENTRY_W-1:0]              bind_second,
+  input  logic                            bind_second_generation,
+  output logic                            keep_valid,
+  output logic [ENTRY_W-1:0]              keep_entry,
+  output logic                            keep_generation,
+  output logic                            taken_valid,
+  output logic [ENTRY_W-1:0]              taken_entry,
+  output logic                            target_valid,
+  output logic [ENTRY_W-1:0]              target_entry,
+  output logic                            target_generation,
 
   input  logic [TRF_DEPTH-1:0][15:0]      needed,
   input  logic [TRF_DEPTH-1:0][15:0]      written,
@@ -20,6 +36,7 @@ module tex_lane_scheduler
   input  logic [TRF_DEPTH-1:0][7:0]       lod_frac,
   input  logic [TRF_DEPTH-1:0][7:0]       tag,
   input  logic [TRF_DEPTH-1:0]            results_written,
+  input  logic [TRF_DEPTH-1:0]            results_elsewhere,
   input  logic [TRF_DEPTH-1:0]            generation,
   input  logic [TRF_DEPTH-1:0][2:0]       xbar_wait,
   input  crossbar_t                       xbar,
@@ -42,6 +59,8 @@ module tex_lane_scheduler
   logic [TRF_DEPTH-1:0][ENTRY_W-1:0]   queue_entry;
   logic [TRF_DEPTH-1:0][ENTRY_W-1:0]   queue_partner;
   logic [TRF_DEPTH-1:0]                queue_generation;
+  logic [TRF_DEPTH-1:0]                queue_bound;
+  logic [TRF_DEPTH-1:0]                queue_partner_generation;
   logic [INDEX_W-1:0]                  queue_head;
   logic [INDEX_W-1:0]                  queue_tail;
   logic [COUNT_W-1:0]                  queue_count;
@@ -55,6 +74,9 @@ module tex_lane_scheduler
   logic [ENTRY_W-1:0]   stage_entry;
   logic [ENTRY_W-1:0]   stage_partner;
   logic                 stage_generation;
+  logic                 stage_bound;
+  logic                 stage_partner_generation;
+  logic                 stage_elsewhere;
   logic                 stage_granted;
   logic                 stage_results;
   logic [15:0]          stage_needed;
@@ -71,6 +93,7 @@ module tex_lane_scheduler
   logic                 active_stored_first;
   logic [ENTRY_W-1:0]   active_entry;
   logic [ENTRY_W-1:0]   active_partner;
+  logic                 active_partner_generation;
   logic                 active_generation;
   logic [3:0][7:0]      active_fraction_x;
   logic [3:0][7:0]      active_fraction_y;
@@ -99,10 +122,16 @@ module tex_lane_scheduler
   assign stage_xbar   = (xbar.valid && xbar.entry == stage_entry) ? xbar.write : '0;
   assign texels_ready = ((stage_needed & ~(stage_written | stage_xbar)) == '0);
 
+  // a pass two's stored pass-one results are in its own entry, or in its pass
+  // one's entry when pass one's job started before pass two was admitted
   always_comb begin
     results_ready = stage_results;
     for (int e = 0; e < TRF_DEPTH; e++) begin
-      if (stage_entry == ENTRY_W'(e) && generation[e] == stage_generation && results_written[e]) begin
+      if (stage_elsewhere) begin
+        if (stage_partner == ENTRY_W'(e) && results_written[e]) begin
+          results_ready = 1'b1;
+        end
+      end else if (stage_entry == ENTRY_W'(e) && generation[e] == stage_generation && results_written[e]) begin
         results_ready = 1'b1;
       end
     end
@@ -110,8 +139,26 @@ module tex_lane_scheduler
 
   assign forward = last_first_valid && last_first_entry == stage_entry;
 
+  // where pass one's results go, fixed when its job starts
+  logic [ENTRY_W-1:0] stage_target;
+  logic               stage_target_generation;
+
+  assign stage_target            = stage_bound ? stage_partner : stage_entry;
+  assign stage_target_generation = stage_bound ? stage_partner_generation : stage_generation;
+
   assign start = stage_valid && !active_busy && (stage_granted || grant) && texels_ready &&
                  (stage_kind != LANE_SECOND || forward || results_ready);
+
+  assign keep_valid      = start && stage_kind == LANE_FIRST && !stage_bound;
+  assign keep_entry      = stage_entry;
+  assign keep_generation = stage_generation;
+
+  assign taken_valid = start && stage_kind == LANE_SECOND && !forward && stage_elsewhere;
+  assign taken_entry = stage_partner;
+
+  assign target_valid      = start && stage_kind == LANE_FIRST;
+  assign target_entry      = stage_target;
+  assign target_generation = stage_target_generation;
 
   // grant of the queue head
   logic head_granted;
@@ -154,13 +201,20 @@ module tex_lane_scheduler
   // the staged job frees no entry that the active job still reads, because
   // the one generation bit cannot tell the active job from a second new
   // occupant.
+  // a staged pass two behind its own pass one takes pass one from the lanes and
+  // reads no stored results, so it is as quick as a bilinear job
+  logic stage_forwards;
+
+  assign stage_forwards = active_busy ? (active_kind == LANE_FIRST && active_partner == stage_entry) : forward;
+
   always_comb begin
     for (int e = 0; e < TRF_DEPTH; e++) begin
       logic [2:0] wait_cycles;
       logic       in_time;
 
       wait_cycles = xbar_wait[e] > 3'(active_left) ? xbar_wait[e] : 3'(active_left);
-      in_time     = stage_kind == LANE_SECOND ? (wait_cycles <= 3'd1 && results_ready) : wait_cycles <= 3'd2;
+      in_time     = (stage_kind == LANE_SECOND && !stage_forwards) ? (wait_cycles <= 3'd1 && results_ready) :
+                                                                     wait_cycles <= 3'd2;
 
       reader_clear[e] = (active_busy && active_entry == ENTRY_W'(e) && active_generation == generation[e]) ||
                         (stage_valid && stage_entry == ENTRY_W'(e) && stage_generation == generation[e] &&
@@ -175,11 +229,17 @@ module tex_lane_scheduler
   // out of its entry before a new pass can change it, and with its grant it
   // starts within three cycles. the staged job must be on another entry, or
   // its last read would pass the generation test of the new occupant.
+  // a pass two at the head behind its own pass one takes pass one from the lanes
+  logic head_forwards;
+
+  assign head_forwards = stage_kind == LANE_FIRST && stage_bound && stage_partner == head_entry &&
+                         stage_partner_generation == head_generation;
+
   always_comb begin
     for (int e = 0; e < TRF_DEPTH; e++) begin
       head_clear[e] = stage_due && queue_count != '0 && stage_entry != ENTRY_W'(e) &&
                       head_entry == ENTRY_W'(e) && head_generation == generation[e] &&
-                      head_kind != LANE_SECOND && xbar_wait[e] <= 3'd2 &&
+                      (head_kind != LANE_SECOND || head_forwards) && xbar_wait[e] <= 3'd2 &&
                       (head_granted || head_grant);
     end
   end
@@ -201,7 +261,8 @@ module tex_lane_scheduler
       next_command.entry        = active_entry;
       next_command.half         = active_half;
       next_command.stored_first = active_stored_first;
-      next_command.result_entry = active_partner;
+      next_command.result_entry      = active_partner;
+      next_command.result_generation = active_partner_generation;
       next_command.fx           = active_half ? active_fraction_x[3:2] : active_fraction_x[1:0];
       next_command.fy           = active_half ? active_fraction_y[3:2] : active_fraction_y[1:0];
       next_command.lod_frac     = active_lod_frac;
@@ -209,15 +270,20 @@ module tex_lane_scheduler
       next_generation           = active_generation;
     end else if (start) begin
       next_command.valid        = 1'b1;
+      next_generation           = (stage_kind == LANE_SECOND && !forward && stage_elsewhere) ?
+                                  stage_partner_generation : stage_generation;
       next_command.kind         = stage_kind;
       next_command.entry        = stage_entry;
-      next_command.result_entry = stage_partner;
+      next_command.result_entry      = stage_target;
+      next_command.result_generation = stage_target_generation;
       next_command.fx           = stage_fraction_x[1:0];
       next_command.fy           = stage_fraction_y[1:0];
       next_command.lod_frac     = stage_lod_frac;
       next_command.tag          = stage_tag;
+      // the load reads the entry that holds the stored results
       if (stage_kind == LANE_SECOND && !forward) begin
-        next_command.kind = LANE_LOAD_FIRST;
+        next_command.kind  = LANE_LOAD_FIRST;
+        next_command.entry = stage_elsewhere ? stage_partner : stage_entry;
       end
     end
   end
@@ -238,6 +304,7 @@ module tex_lane_scheduler
   logic               command_half;
   logic               command_stored_first;
   logic [ENTRY_W-1:0] command_result_entry;
+  logic               command_result_generation;
   logic [1:0][7:0]    command_fraction_x;
   logic [1:0][7:0]    command_fraction_y;
   logic [7:0]         command_lod_frac;
@@ -256,7 +323,8 @@ module tex_lane_scheduler
     command_entry        <= next_command.entry;
     command_half         <= next_command.half;
     command_stored_first <= next_command.stored_first;
-    command_result_entry <= next_command.result_entry;
+    command_result_entry      <= next_command.result_entry;
+    command_result_generation <= next_command.result_generation;
     command_fraction_x   <= next_command.fx;
     command_fraction_y   <= next_command.fy;
     command_lod_frac     <= next_command.lod_frac;
@@ -270,7 +338,8 @@ module tex_lane_scheduler
     entry:        command_entry,
     half:         command_half,
     stored_first: command_stored_first,
-    result_entry: command_result_entry,
+    result_entry:      command_result_entry,
+    result_generation: command_result_generation,
     fx:           command_fraction_x,
     fy:           command_fraction_y,
     lod_frac:     command_lod_frac,
@@ -311,13 +380,21 @@ module tex_lane_scheduler
     active_kind         <= stage_kind;
     active_stored_first <= stage_kind == LANE_SECOND && !forward;
     active_entry        <= stage_entry;
-    active_partner      <= stage_partner;
+    active_partner            <= stage_kind == LANE_FIRST ? stage_target : stage_partner;
+    active_partner_generation <= stage_target_generation;
     active_generation   <= stage_generation;
     active_fraction_x   <= stage_fraction_x;
     active_fraction_y   <= stage_fraction_y;
     active_lod_frac     <= stage_lod_frac;
     active_tag          <= stage_tag;
   end
+
+  // a pass two admitted now binds its pass one's job, wherever that job waits
+  function automatic logic binds(input lane_kind_t kind, input logic [ENTRY_W-1:0] entry,
+                                 input logic generation_bit, input logic bound_bit);
+    return bind_valid && kind == LANE_FIRST && !bound_bit && entry == bind_first &&
+           generation_bit == bind_first_generation;
+  endfunction
 
   // stage refill
   logic               stage_open;
@@ -326,6 +403,8 @@ module tex_lane_scheduler
   logic [ENTRY_W-1:0] load_entry;
   logic [ENTRY_W-1:0] load_partner;
   logic               load_generation;
+  logic               load_bound;
+  logic               load_partner_generation;
   logic               pop;
   logic [1:0]         enqueue;
 
@@ -339,6 +418,8 @@ module tex_lane_scheduler
     load_entry      = queue_entry[queue_head];
     load_partner    = queue_partner[queue_head];
     load_generation = queue_generation[queue_head];
+    load_bound      = queue_bound[queue_head];
+    load_partner_generation = queue_partner_generation[queue_head];
     if (stage_open) begin
       if (queue_count != '0) begin
         load = 1'b1;
@@ -349,8 +430,15 @@ module tex_lane_scheduler
         load_entry      = push_entry[0];
         load_partner    = push_partner[0];
         load_generation = push_generation[0];
+        load_bound      = push_bound[0];
+        load_partner_generation = push_partner_generation[0];
         enqueue[0]      = 1'b0;
       end
+    end
+    if (binds(load_kind, load_entry, load_generation, load_bound)) begin
+      load_bound              = 1'b1;
+      load_partner            = bind_second;
+      load_partner_generation = bind_second_generation;
     end
   end
 
@@ -361,6 +449,21 @@ module tex_lane_scheduler
   logic [7:0]      load_lod_frac;
   logic [7:0]      load_tag;
   logic            load_results;
+  logic            load_elsewhere;
+  logic [ENTRY_W-1:0] load_source;
+
+  // pass one's job may keep its results in its own entry in the very cycle its pass two is loaded
+  always_comb begin
+    load_elsewhere = keep_valid && load_kind == LANE_SECOND && load_partner == stage_entry &&
+                     load_partner_generation == stage_generation;
+    for (int e = 0; e < TRF_DEPTH; e++) begin
+      if (load_entry == ENTRY_W'(e) && results_elsewhere[e]) begin
+        load_elsewhere = 1'b1;
+      end
+    end
+  end
+
+  assign load_source = (load_kind == LANE_SECOND && load_elsewhere) ? load_partner : load_entry;
 
   always_comb begin
     load_needed     = '0;
@@ -378,6 +481,8 @@ module tex_lane_scheduler
         load_fraction_y = fraction_y[e];
         load_lod_frac   = lod_frac[e];
         load_tag        = tag[e];
+      end
+      if (load_source == ENTRY_W'(e)) begin
         load_results    = results_written[e];
       end
     end
@@ -424,8 +529,10 @@ module tex_lane_scheduler
 
   logic stage_clk;
   logic stage_enable;
+  logic stage_bind;
 
-  assign stage_enable = load || (stage_valid && stage_xbar != '0);
+  assign stage_bind   = stage_valid && binds(stage_kind, stage_entry, stage_generation, stage_bound);
+  assign stage_enable = load || (stage_valid && stage_xbar != '0) || stage_bind;
 
   tex_clock_gate u_stage_gate (
     .clk         (clk),
@@ -440,6 +547,9 @@ module tex_lane_scheduler
       stage_entry      <= load_entry;
       stage_partner    <= load_partner;
       stage_generation <= load_generation;
+      stage_bound      <= load_bound;
+      stage_elsewhere  <= load_elsewhere;
+      stage_partner_generation <= load_partner_generation;
       stage_needed     <= load_needed;
       stage_written    <= load_written;
       stage_fraction_x <= load_fraction_x;
@@ -448,6 +558,11 @@ module tex_lane_scheduler
       stage_tag        <= load_tag;
     end else begin
       stage_written <= stage_written | stage_xbar;
+      if (stage_bind) begin
+        stage_bound              <= 1'b1;
+        stage_partner            <= bind_second;
+        stage_partner_generation <= bind_second_generation;
+      end
     end
   end
 
@@ -502,18 +617,43 @@ module tex_lane_scheduler
     end
   end
 
+  logic [1:0]               push_binds;
+  logic [1:0]               push_bound_now;
+  logic [1:0][ENTRY_W-1:0]  push_partner_now;
+  logic [1:0]               push_partner_generation_now;
+
+  always_comb begin
+    for (int i = 0; i < 2; i++) begin
+      push_binds[i]                  = binds(push_kind[i], push_entry[i], push_generation[i], push_bound[i]);
+      push_bound_now[i]              = push_bound[i] || push_binds[i];
+      push_partner_now[i]            = push_binds[i] ? bind_second : push_partner[i];
+      push_partner_generation_now[i] = push_binds[i] ? bind_second_generation : push_partner_generation[i];
+    end
+  end
+
   always_ff @(posedge clk) begin
+    for (int i = 0; i < TRF_DEPTH; i++) begin
+      if (binds(queue_kind[i], queue_entry[i], queue_generation[i], queue_bound[i])) begin
+        queue_bound[i]              <= 1'b1;
+        queue_partner[i]            <= bind_second;
+        queue_partner_generation[i] <= bind_second_generation;
+      end
+    end
     if (enqueue[0]) begin
-      queue_kind[queue_tail]       <= push_kind[0];
-      queue_entry[queue_tail]      <= push_entry[0];
-      queue_partner[queue_tail]    <= push_partner[0];
-      queue_generation[queue_tail] <= push_generation[0];
+      queue_kind[queue_tail]               <= push_kind[0];
+      queue_entry[queue_tail]              <= push_entry[0];
+      queue_partner[queue_tail]            <= push_partner_now[0];
+      queue_generation[queue_tail]         <= push_generation[0];
+      queue_bound[queue_tail]              <= push_bound_now[0];
+      queue_partner_generation[queue_tail] <= push_partner_generation_now[0];
     end
     if (enqueue[1]) begin
-      queue_kind[enqueue[0] ? next_index(queue_tail) : queue_tail]       <= push_kind[1];
-      queue_entry[enqueue[0] ? next_index(queue_tail) : queue_tail]      <= push_entry[1];
-      queue_partner[enqueue[0] ? next_index(queue_tail) : queue_tail]    <= push_partner[1];
-      queue_generation[enqueue[0] ? next_index(queue_tail) : queue_tail] <= push_generation[1];
+      queue_kind[enqueue[0] ? next_index(queue_tail) : queue_tail]               <= push_kind[1];
+      queue_entry[enqueue[0] ? next_index(queue_tail) : queue_tail]              <= push_entry[1];
+      queue_partner[enqueue[0] ? next_index(queue_tail) : queue_tail]            <= push_partner_now[1];
+      queue_generation[enqueue[0] ? next_index(queue_tail) : queue_tail]         <= push_generation[1];
+      queue_bound[enqueue[0] ? next_index(queue_tail) : queue_tail]              <= push_bound_now[1];
+      queue_partner_generation[enqueue[0] ? next_index(queue_tail) : queue_tail] <= push_partner_generation_now[1];
     end
   end
 
@@ -547,8 +687,7 @@ module tex_lane_scheduler
     !(lane_cmd.valid && command_current) || (command_needed & ~command_written) == '0);
 
   assert property (@(posedge clk) disable iff (!rst_n)
-    !(lane_cmd.valid && command_current && (lane_cmd.kind == LANE_LOAD_FIRST || lane_cmd.stored_first)) ||
-    command_results);
+    !(lane_cmd.valid && command_current && lane_cmd.kind == LANE_LOAD_FIRST) || command_results);
 
   assert property (@(posedge clk) disable iff (!rst_n)
     queue_count <= COUNT_W'(TRF_DEPTH));

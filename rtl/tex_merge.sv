@@ -34,7 +34,7 @@ module tex_merge
   logic [15:0]          served_pass;
   logic [ENTRY_W-1:0]   pass_entry;
   logic                 second_waiting;
-  logic [ENTRY_W-1:0]   second_entry;
+  logic [ENTRY_W-1:0]   first_entry;
   logic [1:0]           bubble_wait;
 
   // served mask at the start of this visit
@@ -76,22 +76,30 @@ module tex_merge
   assign last   = (remaining & ~texels) == '0;
 
   // entry pick for a new pass
-  logic [ENTRY_W-1:0] first_free;
-  logic [ENTRY_W-1:0] second_free;
-  logic               have_one;
-  logic               have_two;
+  // pass two never takes its own pass one's entry, which may still have to keep
+  // pass one's results
+  logic [TRF_DEPTH-1:0] candidates;
+  logic [ENTRY_W-1:0]   first_free;
+  logic                 have_one;
 
   always_comb begin
-    first_free  = '0;
-    second_free = '0;
-    have_one    = 1'b0;
-    have_two    = 1'b0;
+    candidates = reusable;
+    if (pass.second && second_waiting) begin
+      for (int e = 0; e < TRF_DEPTH; e++) begin
+        if (first_entry == ENTRY_W'(e)) begin
+          candidates[e] = 1'b0;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    first_free = '0;
+    have_one   = 1'b0;
     for (int e = TRF_DEPTH - 1; e >= 0; e--) begin
-      if (reusable[e]) begin
-        second_free = first_free;
-        have_two    = have_one;
-        first_free  = ENTRY_W'(e);
-        have_one    = 1'b1;
+      if (candidates[e]) begin
+        first_free = ENTRY_W'(e);
+        have_one   = 1'b1;
       end
     end
   end
@@ -106,15 +114,7 @@ module tex_merge
   always_comb begin
     admissible = 1'b1;
     if (fresh) begin
-      if (no_victim_any) begin
-        admissible = 1'b0;
-      end else if (pass.second) begin
-        admissible = second_waiting;
-      end else if (pass.trilinear) begin
-        admissible = have_two;
-      end else begin
-        admissible = have_one;
-      end
+      admissible = !no_victim_any && have_one;
     end
   end
 
@@ -131,18 +131,16 @@ module tex_merge
       issue_entry = pass_entry;
     end else if (pass.replay) begin
       issue_entry = pass.entry;
-    end else if (pass.second) begin
-      issue_entry = second_entry;
     end else begin
       issue_entry = first_free;
     end
   end
 
-  assign admit         = issue && fresh && !pass.second;
+  assign admit         = issue && fresh;
   assign admit_second  = issue && fresh && pass.second;
   assign admit_replay  = issue && !started && pass.replay;
   assign admit_entry   = first_free;
-  assign admit_partner = second_free;
+  assign admit_partner = first_entry;
 
   // visit state
   always_ff @(posedge clk) begin
@@ -151,7 +149,7 @@ module tex_merge
       served_pass    <= '0;
       pass_entry     <= '0;
       second_waiting <= 1'b0;
-      second_entry   <= '0;
+      first_entry    <= '0;
       bubble_wait    <= '0;
     end else begin
       if (issue) begin
@@ -160,9 +158,9 @@ module tex_merge
         pass_entry  <= issue_entry;
       end
 
-      if (admit && pass.trilinear) begin
+      if (admit && pass.trilinear && !pass.second) begin
         second_waiting <= 1'b1;
-        second_entry   <= second_free;
+        first_entry    <= first_free;
       end else if (admit_second) begin
         second_waiting <= 1'b0;
       end

@@ -127,6 +127,7 @@ package tex_pkg;
     logic                       half;
     logic                       stored_first;
     logic [ENTRY_W-1:0]         result_entry;
+    logic                       result_generation;
     logic [1:0][7:0]            fx;
     logic [1:0][7:0]            fy;
     logic [7:0]                 lod_frac;
@@ -137,6 +138,7 @@ package tex_pkg;
   typedef struct packed {
     logic                       valid;
     logic [ENTRY_W-1:0]         entry;
+    logic                       generation;
     logic                       half;
   } lane_write_t;
 

@@ -219,8 +219,222 @@ task automatic test_survivors();
   survivor_result_stalls();
 endtask
 
-// trilinear hits beside two waiting quads, which leave three entries for a stream that takes
-// two a quad
+// hits at the lane rate beside quads that wait for fills
+//
+// two entries carry the hits and TRF_DEPTH - 2 = 3 hold waiting quads. each pass takes an
+// entry at admission and the two passes of a trilinear quad are admitted back to back. a
+// trilinear quad whose pass one waits therefore holds two entries, and one whose pass one has
+// hit holds only pass two's entry, since pass one's results are written there and pass one's
+// entry is freed after its last read. every case below holds three entries or fewer.
+localparam int WAIT_RETURNED = 0;
+localparam int WAIT_BILINEAR = 1;
+localparam int WAIT_PASS_ONE = 2;
+localparam int WAIT_PASS_TWO = 3;
+
+bit      capacity_recording = 1'b0;
+realtime capacity_times[$];
+int      capacity_costs[$];
+
+// lane cycles of each result, taken from its own request
+always @(posedge clk) begin
+  if (capacity_recording && rst_n === 1'b1 && sc_res_valid === 1'b1 && sc_res_ready === 1'b1) begin
+    capacity_times.push_back($realtime);
+    capacity_costs.push_back(int'(accepted_request[int'(sc_res_data[135:128])][176:175]) == FILTER_TRILINEAR ? 4 : 2);
+  end
+end
+
+function automatic string capacity_kind(int kind);
+  case (kind)
+    WAIT_BILINEAR: return "bilinear";
+    WAIT_PASS_ONE: return "trilinear pass one";
+    WAIT_PASS_TWO: return "trilinear pass two";
+    default:       return "returned";
+  endcase
+endfunction
+
+// four cold quads taken one after another, those of kind returned with an early fill and the
+// others held while the stream runs. the stream repeats the pattern (B bilinear, T trilinear)
+// on resident tiles, and its window skips the first 16 results.
+task automatic capacity_placement(int kinds[4], string pattern, output int quads, output int cycles,
+                                  output int budget);
+  descriptor_t desc = make_descriptor(35'h0_00C0_0000, 1'b0, 1'b0, 6, 6);
+  request_t setup[4];
+  int tags[4];
+  int waiting_count = 0;
+  int requests;
+  int count;
+  longint start;
+
+  quads = 0;
+  cycles = 0;
+  budget = 0;
+  survivor_restart(0, desc);
+
+  // stream tiles, and the other level of each trilinear quad
+  for (int y = 0; y < 16; y += 4) begin
+    for (int x = 0; x < 16; x += 4) begin
+      issue(make_quad(0, FILTER_BILINEAR, real'(x) + 1.5, real'(y) + 1.5, 1.0, 1.0));
+    end
+  end
+  issue(make_quad(0, FILTER_BILINEAR, 1.5, 1.5, 1.0, 1.0, 1));
+  for (int q = 0; q < 4; q++) begin
+    real u = 16.0 * real'(2 + q % 2) + 4.5;
+    real v = 16.0 * real'(2 + q / 2) + 4.5;
+    int filter = kinds[q] inside {WAIT_PASS_ONE, WAIT_PASS_TWO} ? FILTER_TRILINEAR : FILTER_BILINEAR;
+    setup[q] = make_quad(0, filter, u, v, 1.0, 1.0, 0, 150);
+    if (kinds[q] == WAIT_PASS_ONE) begin
+      issue(make_quad(0, FILTER_BILINEAR, u / 2.0, v / 2.0, 0.5, 0.5, 1));
+    end
+    if (kinds[q] == WAIT_PASS_TWO) begin
+      issue(make_quad(0, FILTER_BILINEAR, u, v, 1.0, 1.0));
+    end
+    if (kinds[q] != WAIT_RETURNED) begin
+      waiting_count++;
+    end
+  end
+  wait_idle();
+  wait_cycles(8);
+
+  // one tile request each, the early fills once all four have been admitted
+  start = longint'(l2.requests);
+  for (int q = 0; q < 4; q++) begin
+    requests = l2.requests;
+    l2.min_delay = kinds[q] == WAIT_RETURNED ? 60 : 400;
+    l2.max_delay = l2.min_delay;
+    tags[q] = issue_tagged(setup[q]);
+    survivor_wait_requests(requests + 1);
+    wait_cycles(4);
+  end
+  foreach (tags[q]) begin
+    if (kinds[q] == WAIT_RETURNED) begin
+      survivor_wait_result(tags[q]);
+    end
+  end
+  l2.hold = 1'b1;
+  if (longint'(l2.requests) != start + 4) begin
+    fail($sformatf("four cold quads made %0d tile requests, expected one each", longint'(l2.requests) - start));
+  end
+  foreach (tags[q]) begin
+    if (kinds[q] != WAIT_RETURNED && !in_flight[tags[q]]) begin
+      fail($sformatf("quad %02h returned before its fill was released", tags[q]));
+    end
+  end
+
+  requests = l2.requests;
+  capacity_times.delete();
+  capacity_costs.delete();
+  capacity_recording = 1'b1;
+  for (int i = 0; i < 96; i++) begin
+    int filter = pattern.getc(i % pattern.len()) == "T" ? FILTER_TRILINEAR : FILTER_BILINEAR;
+    issue(make_quad(0, filter, 1.5 + real'((3 * i) % 13), 1.5 + real'((5 * i) % 13), 1.0, 1.0, 0, 77));
+  end
+  start = cycle;
+  while (request_queue.size() > 0 || sc_req_valid || in_flight_count > waiting_count) begin
+    @(posedge clk);
+    if (cycle - start > 2000) begin
+      fail($sformatf("stream %s did not drain in 2000 cycles", pattern));
+      break;
+    end
+  end
+  capacity_recording = 1'b0;
+  if (l2.requests != requests) begin
+    fail($sformatf("stream on resident tiles requested %0d tiles", l2.requests - requests));
+  end
+
+  count = capacity_times.size();
+  if (count < 18) begin
+    fail($sformatf("%0d results recorded, too few for a rate", count));
+  end else begin
+    quads = count - 17;
+    cycles = $rtoi((capacity_times[count - 1] - capacity_times[16]) / period_ns + 0.5);
+    for (int i = 17; i < count; i++) begin
+      budget += capacity_costs[i];
+    end
+  end
+
+  l2.hold = 1'b0;
+  l2.min_delay = 2;
+  l2.max_delay = 12;
+  wait_idle();
+endtask
+
+// every placement of the waiting quads among the four, each judged against 2b + 4t over its
+// window with 0.01 cycle a quad to spare
+task automatic capacity_case(string pattern, int bilinear, int pass_one, int pass_two);
+  int wanted[4] = '{4 - bilinear - pass_one - pass_two, bilinear, pass_one, pass_two};
+  int entries = bilinear + 2 * pass_one + pass_two;
+  string waiting = "";
+  int placements = 0;
+  int over = 0;
+  real fastest = 1.0e9;
+  real slowest = 0.0;
+  real limit = 0.0;
+
+  for (int kind = WAIT_BILINEAR; kind <= WAIT_PASS_TWO; kind++) begin
+    if (wanted[kind] == 0) begin
+      continue;
+    end
+    if (waiting != "") begin
+      waiting = {waiting, ", "};
+    end
+    waiting = {waiting, $sformatf("%0d %s", wanted[kind], capacity_kind(kind))};
+  end
+
+  for (int code = 0; code < 256; code++) begin
+    int kinds[4];
+    int found[4] = '{0, 0, 0, 0};
+    bit match = 1'b1;
+    string order;
+    int quads;
+    int cycles;
+    int budget;
+    real rate;
+
+    foreach (kinds[q]) begin
+      kinds[q] = (code >> (2 * q)) & 3;
+      found[kinds[q]]++;
+    end
+    foreach (found[kind]) begin
+      match &= found[kind] == wanted[kind];
+    end
+    if (!match) begin
+      continue;
+    end
+    order = capacity_kind(kinds[0]);
+    for (int q = 1; q < 4; q++) begin
+      order = {order, ", ", capacity_kind(kinds[q])};
+    end
+    placements++;
+    capacity_placement(kinds, pattern, quads, cycles, budget);
+    if (quads == 0) begin
+      continue;
+    end
+    rate = real'(cycles) / real'(quads);
+    fastest = rate < fastest ? rate : fastest;
+    if (rate > slowest) begin
+      slowest = rate;
+      limit = real'(budget) / real'(quads);
+    end
+    if (real'(cycles) > real'(budget) + 0.01 * real'(quads)) begin
+      over++;
+      fail($sformatf("stream %s took %0d cycles for %0d quads against 2b + 4t = %0d, beside %s", pattern, cycles,
+                     quads, budget, order));
+    end
+  end
+  $display("capacity: stream %s beside %s waiting (%0d entries), %0d placements, %.3f to %.3f cycles a quad against %.3f, %0d over",
+           pattern, waiting, entries, placements, fastest, slowest, limit, over);
+endtask
+
 task automatic test_capacity();
-  survivor_hits_beside_misses(2, FILTER_TRILINEAR, 4.01);
+  set_traffic(100, 100, 100, 100, 2, 12, 0);
+  capacity_case("T", 2, 0, 0);
+  capacity_case("T", 3, 0, 0);
+  capacity_case("T", 1, 1, 0);
+  capacity_case("T", 0, 0, 3);
+  capacity_case("BT", 3, 0, 0);
+  capacity_case("BT", 1, 1, 0);
+  capacity_case("BT", 0, 0, 3);
+  capacity_case("BBT", 3, 0, 0);
+  capacity_case("BBT", 1, 1, 0);
+  capacity_case("BBT", 0, 0, 3);
 endtask
