@@ -7,6 +7,6 @@ foreach lef $cell_lefs {
 read_lef $sram_lef
 read_db $build_dir/9_eco_shift.odb
 
-set views_dir build/views
+set views_dir $::env(VIEWS_DIR)
 file mkdir $views_dir
 write_abstract_lef $views_dir/$design.lef

@@ -21,6 +21,6 @@ set ::clock_tree_built 1
 set mode $::env(VIEW_MODE)
 read_sdc constraints/$mode.sdc
 
-set views_dir build/views
+set views_dir $::env(VIEWS_DIR)
 file mkdir $views_dir
 write_sdc $views_dir/$design.$mode.sdc
