@@ -7,7 +7,7 @@ ROUTE_INPUTS := $(FLOW_DIR)/5_shift.odb $(BACKEND_SETUP) flow/route.tcl
 FINISH_INPUTS := $(FLOW_DIR)/6_route.odb $(BACKEND_SETUP) flow/finish.tcl
 ECO_INPUTS := $(FLOW_DIR)/7_final.odb $(FLOW_DIR)/7_final.spef $(BACKEND_SETUP) flow/eco.tcl
 
-.PHONY: scan cts route finish eco gds scan_shift final_picture final_checks
+.PHONY: scan cts route finish eco gds scan_shift final_picture final_checks hold_causes
 
 # backend_stage: log name, command, script
 define backend_stage
@@ -89,3 +89,14 @@ final_checks: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.spef $(FLOW_DIR)/final.v
 	  > $(FLOW_DIR)/final_trf_timing.log 2>&1; status=$$?; tail -n 3 $(FLOW_DIR)/final_trf_timing.log; exit $$status
 	python3 scripts/check_cells.py $(FLOW_DIR)/final.v
 	python3 scripts/check_floorplan.py $(FLOW_DIR)/3_place.def
+
+# hold buffers of the final layout by stage, kind of path, cause and unit, both modes with extracted wires
+hold_causes: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.spef
+	@mkdir -p $(FLOW_DIR)/reports
+	for mode in func shift; do \
+	  MODE=$$mode $(LAYOUT_COMMAND) scripts/hold_causes.tcl > $(FLOW_DIR)/hold_causes_$$mode.log 2>&1 \
+	    || { tail -n 5 $(FLOW_DIR)/hold_causes_$$mode.log; exit 1; }; \
+	  tail -n 1 $(FLOW_DIR)/hold_causes_$$mode.log; \
+	done
+	python3 scripts/hold_causes.py $(FLOW_DIR)/reports/hold_causes_func.tsv $(FLOW_DIR)/reports/hold_causes_shift.tsv \
+	  > $(FLOW_DIR)/reports/hold_causes.txt; status=$$?; cat $(FLOW_DIR)/reports/hold_causes.txt; exit $$status
