@@ -342,7 +342,13 @@ buffers and gates are SLVT, bringing it near 300 ps. The trunk runs on M6
 (south) and M7 (north) at 0.16 um width with double spacing, because these
 layers allow no width between 0.032 and 0.16 um. Skew is held within
 80 ps. SRAM clock pins hang on the register tree, not on a separate macro
-tree.
+tree. Each macro's clock buffer stands beside its pin and is fed from the
+branch of the nearest ungated leaf, at the level where the macro's clock comes
+no later than the mean clock of the registers that drive its inputs, so that
+skew adds nothing to the padding for its 50 ps hold time. In ``shift`` both
+clocks are pulsed in phase, and the ``apb_pclk`` tree is far shallower than
+that of ``clk``, so a line of buffers between the ``apb_pclk`` pin and its root
+brings its mean arrival to that of ``clk``.
 
 Power grid
 ----------
@@ -359,7 +365,9 @@ Scan and clock gating
 
 Every flop but those of the reset synchronizers is a scan flop. Eight chains
 are stitched by location after global placement and differ in length by at
-most one flop. The ``apb_pclk`` flops form the head of chain 7, followed by a
+most one flop. Once the clock tree is built, the flops under each clock gate
+or in each tile are ordered again by clock leaf, so that a shift seldom crosses
+between leaves. The ``apb_pclk`` flops form the head of chain 7, followed by a
 lockup latch. No chain ends on a synchronizer's first stage.
 
 Clock gates (``tex_clock_gate``) enable every pipeline stage, each TRF entry

@@ -1,7 +1,7 @@
 BACKEND_SETUP := $(FLOW_SETUP) flow/backend_setup.tcl flow/backend.mk tools/backend.mk
 
-SCAN_INPUTS := $(FLOW_DIR)/3_place.odb $(FLOW_SETUP) flow/scan_stitch.tcl flow/backend.mk tools/backend.mk
-CTS_INPUTS := $(FLOW_DIR)/4_scan.odb $(BACKEND_SETUP) flow/cts.tcl
+SCAN_INPUTS := $(FLOW_DIR)/3_place.odb $(FLOW_SETUP) flow/scan_stitch.tcl flow/scan_order.tcl flow/backend.mk tools/backend.mk
+CTS_INPUTS := $(FLOW_DIR)/4_scan.odb $(FLOW_DIR)/scan_chains.txt $(BACKEND_SETUP) flow/cts.tcl flow/scan_order.tcl
 SHIFT_INPUTS := $(FLOW_DIR)/5_cts.odb $(BACKEND_SETUP) flow/shift_hold.tcl
 ROUTE_INPUTS := $(FLOW_DIR)/5_shift.odb $(BACKEND_SETUP) flow/route.tcl
 FINISH_INPUTS := $(FLOW_DIR)/6_route.odb $(BACKEND_SETUP) flow/finish.tcl
@@ -23,9 +23,9 @@ $(FLOW_DIR)/4_scan.odb $(FLOW_DIR)/4_scan.v $(FLOW_DIR)/scan_chains.txt &: $(FLO
 scan: $(FLOW_DIR)/4_scan.odb
 	$(SCAN_SHIFT_COMMAND) $(FLOW_DIR)/4_scan.v $(FLOW_DIR)/scan_chains.txt
 
-# clock tree and timing repair
+# clock tree, chain order by leaf and timing repair
 $(FLOW_DIR)/cts.sums: $(CTS_INPUTS)
-$(FLOW_DIR)/5_cts.odb $(FLOW_DIR)/5_cts.def &: $(FLOW_DIR)/cts.sums
+$(FLOW_DIR)/5_cts.odb $(FLOW_DIR)/5_cts.def $(FLOW_DIR)/scan_chains_cts.txt &: $(FLOW_DIR)/cts.sums
 	$(call backend_stage,cts,$(BACKEND_COMMAND),flow/cts.tcl)
 	DEF=$(FLOW_DIR)/5_cts.def openroad -no_init -no_splash -exit scripts/clock_tree.tcl > $(FLOW_DIR)/clock_tree.log 2>&1; \
 	  tail -n 2 $(FLOW_DIR)/clock_tree.log
@@ -52,7 +52,7 @@ $(FLOW_DIR)/7_final.odb $(FLOW_DIR)/7_final.def $(FLOW_DIR)/7_final.v $(FLOW_DIR
 finish: $(FLOW_DIR)/7_final.def
 
 scan_shift: $(FLOW_DIR)/final.v
-	$(SCAN_SHIFT_COMMAND) $(FLOW_DIR)/final.v $(FLOW_DIR)/scan_chains.txt
+	$(SCAN_SHIFT_COMMAND) $(FLOW_DIR)/final.v $(FLOW_DIR)/scan_chains_cts.txt
 
 # layout stream
 $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def flow/gds.py

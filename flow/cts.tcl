@@ -8,7 +8,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 set db [ord::get_db]
 set block [ord::get_db_block]
-set dbu [$block getDefUnits]
+source flow/scan_order.tcl
 
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
@@ -17,11 +17,6 @@ proc driver_of {net} {
     }
   }
   return ""
-}
-
-proc center {inst} {
-  set box [$inst getBBox]
-  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
 # sram clock pins
@@ -112,9 +107,12 @@ foreach buffer $trunk_buffers {
 }
 
 # srams on the register tree
-# each macro gets a strong leaf buffer of its own for its 25 fF clock pin, placed beside the
-# nearest leaf that clocks ungated flops and fed from the same net, so that the branch above
-# carries one more input and no long wire
+# each macro gets a strong buffer of its own beside its 25 fF clock pin, because a long wire into
+# that pin is estimated at up to twice its extracted delay, and the hold repair pads every input of
+# the macro for the difference. The buffer hangs on the branch of the nearest leaf that clocks
+# ungated flops, as far up as it takes for the macro's clock to come no later than the mean clock
+# of the registers that drive its inputs, so that skew does not add to the padding for the macro's
+# 50 ps hold time.
 set sram_buffer BUFx12f_ASAP7_75t_SL
 set leaf_buffers {}
 set seen {}
@@ -135,6 +133,16 @@ foreach inst [$block getInsts] {
     lappend leaf_buffers [driver_of $net]
   }
 }
+
+proc mean_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  expr {$total / [llength $pins]}
+}
+
+estimate_parasitics -placement
 set sram_index 0
 foreach sram $srams {
   set pin [[$sram findITerm clk] getBBox]
@@ -147,19 +155,197 @@ foreach sram $srams {
     }
   }
   set leaf [lindex $nearest 1]
-  set feed [[$leaf findITerm A] getNet]
   set buffer [odb::dbInst_create $block [$db findMaster $sram_buffer] clock_sram_buffer_$sram_index]
-  $buffer setLocation {*}[$leaf getLocation]
+  $buffer setLocation [$pin xMin] [$pin yMin]
   $buffer setPlacementStatus PLACED
   set net [odb::dbNet_create $block clock_sram_$sram_index]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect $feed
   [$buffer findITerm Y] connect $net
   [$sram findITerm clk] connect $net
-  puts [format "%s clk from %s, beside leaf %s %.1f um away" [$sram getName] [$buffer getName] [$leaf getName] \
-    [expr {[lindex $nearest 0] / double($dbu)}]]
+
+  set sram_cell [get_cells [$sram getName]]
+  set sram_clock [get_pins -of_objects $sram_cell -filter "is_register_clock == 1"]
+  set writers [get_fanin -to [get_pins -of_objects $sram_cell -filter "direction == input && is_register_clock == 0"] \
+    -startpoints_only -flat]
+  set writer_arrival [mean_arrival $writers]
+
+  # climb the branch from the leaf towards the trunk
+  set level 0
+  set feed [[$leaf findITerm A] getNet]
+  while {1} {
+    [$buffer findITerm A] connect $feed
+    estimate_parasitics -placement
+    set arrival [get_property $sram_clock arrival_max_rise]
+    set upstream [driver_of $feed]
+    if {$arrival <= $writer_arrival || $upstream eq "" || [string match clock_trunk_* [$upstream getName]]} {
+      break
+    }
+    [$buffer findITerm A] disconnect
+    set feed [[$upstream findITerm A] getNet]
+    incr level
+  }
+  puts [format "%s clk from %s, %d levels above leaf %s: %.1f ps, its %d writers %.1f ps" [$sram getName] \
+    [$buffer getName] $level [$leaf getName] $arrival [llength $writers] $writer_arrival]
   incr sram_index
 }
+estimate_parasitics -placement
+
+# apb_pclk delay line
+# shift mode pulses both clocks in phase, and the apb_pclk tree is far shallower than that of clk,
+# so its registers would launch well ahead of the clk registers that they feed and every such path
+# would be padded for hold. Buffers between its port and its root bring its mean arrival to that of clk.
+set delay_buffer BUFx2_ASAP7_75t_L
+set clock_arrival [mean_arrival [all_registers -clock [get_clocks clk] -clock_pins]]
+set apb_pins [all_registers -clock [get_clocks apb_pclk] -clock_pins]
+set apb_arrival [mean_arrival $apb_pins]
+set apb_net [$block findNet apb_pclk]
+set apb_root [lindex [$apb_net getITerms] 0]
+set delay_buffers {}
+set step 0.0
+while {$clock_arrival - $apb_arrival > $step / 2} {
+  set buffer [odb::dbInst_create $block [$db findMaster $delay_buffer] clock_delay_buffer_[llength $delay_buffers]]
+  $buffer setLocation {*}[[$apb_root getInst] getLocation]
+  $buffer setPlacementStatus PLACED
+  set output_net [odb::dbNet_create $block clock_delay_[llength $delay_buffers]]
+  $output_net setSigType CLOCK
+  foreach iterm [$apb_net getITerms] {
+    $iterm disconnect
+    $iterm connect $output_net
+  }
+  [$buffer findITerm A] connect $apb_net
+  [$buffer findITerm Y] connect $output_net
+  lappend delay_buffers $buffer
+  estimate_parasitics -placement
+  set previous $apb_arrival
+  set apb_arrival [mean_arrival $apb_pins]
+  set step [expr {$apb_arrival - $previous}]
+  if {$step <= 0} {
+    error "a delay buffer on apb_pclk left its mean arrival at [format %.1f $apb_arrival] ps"
+  }
+}
+puts [format "apb_pclk delay line: %d buffers, mean arrival %.1f ps against %.1f ps for clk" [llength $delay_buffers] \
+  $apb_arrival $clock_arrival]
+if {[llength $delay_buffers]} {
+  set_dont_touch [get_cells clock_delay_buffer_*]
+}
+
+# scan chains by leaf
+# the chains were stitched before the tree, when a gated branch was still one net and ungated flops
+# were grouped by tile, so about one shift in six ran between two leaves of one gate, across their
+# skew. Each chain keeps its flops, its ends, its lockup latch and its order of gates and tiles,
+# and the flops under each gate or in each tile are ordered again by leaf.
+set chain_file $build_dir/scan_chains.txt
+set channel [open $chain_file]
+set indices {}
+foreach line [split [read $channel] \n] {
+  lassign [split [string trim $line]] first second
+  switch -regexp -- $first {
+    ^chain$ {
+      set index $second
+      lappend indices $index
+      set head($index) {}
+      set body($index) {}
+    }
+    ^latch$ {
+      set head($index) $body($index)
+      set body($index) {}
+    }
+    ^[0-9]+$ {
+      set flop [$block findInst $second]
+      if {$flop eq "NULL"} {
+        error "scan flop $second of $chain_file is not in the design"
+      }
+      lappend body($index) $flop
+    }
+  }
+}
+close $channel
+if {[llength $indices] != 8} {
+  error "$chain_file holds [llength $indices] chains"
+}
+
+# clock gate above a flop, or the tile of an ungated one, as the stitch grouped them
+proc gate_key {flop} {
+  set net [[$flop findITerm CLK] getNet]
+  while {[set driver [driver_of $net]] ne "" && [string match BUF* [[$driver getMaster] getName]]} {
+    set net [[$driver findITerm A] getNet]
+  }
+  if {[llength [$net getBTerms]]} {
+    lassign [center $flop] x y
+    return [list [$net getName] [expr {$x / $::tile}] [expr {$y / $::tile}]]
+  }
+  [driver_of $net] getName
+}
+
+# each run of flops under one gate or tile, in the stitched order, ordered again by leaf
+proc leaf_order {flops} {
+  set order {}
+  set run {}
+  set run_key ""
+  foreach flop $flops {
+    set key [gate_key $flop]
+    if {$key ne $run_key && [llength $run]} {
+      lappend order {*}[chain_order $run $::band $::tile]
+      set run {}
+    }
+    set run_key $key
+    lappend run $flop
+  }
+  concat $order [chain_order $run $::band $::tile]
+}
+
+# shift input to another net, noting a buffer that repair put on the old one
+proc reconnect {iterm net} {
+  set driver [driver_of [$iterm getNet]]
+  if {$driver ne "" && [string match BUF* [[$driver getMaster] getName]]} {
+    lappend ::stale_buffers $driver
+  }
+  $iterm disconnect
+  $iterm connect $net
+}
+
+set stale_buffers {}
+set channel [open $build_dir/scan_chains_cts.txt w]
+foreach index $indices {
+  set head_order {}
+  set latch ""
+  if {[llength $head($index)]} {
+    set head_order [off_synchronizer [leaf_order $head($index)]]
+    set latch [$block findInst scan_lockup_latch]
+  }
+  set order [concat $head_order [off_synchronizer [leaf_order $body($index)]]]
+  set previous [[[lindex [concat $head($index) $body($index)] 0] findITerm SI] getNet]
+
+  puts $channel "chain $index scan_in\[$index\] scan_out\[$index\] length [llength $order]"
+  set position 0
+  foreach flop $order {
+    reconnect [$flop findITerm SI] $previous
+    puts $channel "$position [$flop getName] [expr {$position % 2}]"
+    set previous [[$flop findITerm QN] getNet]
+    incr position
+    if {$latch ne "" && $position == [llength $head_order]} {
+      reconnect [$latch findITerm D] $previous
+      set previous [[$latch findITerm Q] getNet]
+      puts $channel "latch [$latch getName]"
+    }
+  }
+  set out_buffer [driver_of [[$block findBTerm "scan_out\[$index\]"] getNet]]
+  reconnect [$out_buffer findITerm A] $previous
+  puts $channel "end scan_out\[$index\] [expr {$position % 2}]"
+}
+close $channel
+
+# buffers of the old shift nets that now drive nothing
+set removed 0
+foreach buffer [lsort -unique $stale_buffers] {
+  set net [[$buffer findITerm Y] getNet]
+  if {[llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]} {
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+    incr removed
+  }
+}
+puts "scan chains ordered again by leaf, $removed buffers of the old order removed"
 global_connect
 detailed_placement
 

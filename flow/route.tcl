@@ -25,7 +25,9 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 global_route -start_incremental
 repair_design
-repair_timing -setup
+# the repair sizes the whole design only when an end misses its margin, so a margin of 50 ps keeps
+# it running on every layout and the routed slack does not hang on whether some end happens to fail
+repair_timing -setup -setup_margin 50
 # hold on global routes reads up to 10 ps better than on extracted wires, so the margin is doubled
 set hold_margin 10
 repair_timing -hold -hold_margin $hold_margin

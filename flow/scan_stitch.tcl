@@ -8,7 +8,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 set db [ord::get_db]
 set block [ord::get_db_block]
-set dbu [$block getDefUnits]
+source flow/scan_order.tcl
 
 proc clock_root {net} {
   while {![llength [$net getBTerms]]} {
@@ -28,53 +28,6 @@ proc clock_root {net} {
     set net [$input getNet]
   }
   return [[lindex [$net getBTerms] 0] getName]
-}
-
-proc center {inst} {
-  set box [$inst getBBox]
-  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
-
-# serpentine order in bands, from the south, of items {x y payload}
-proc serpentine {items band} {
-  set keyed {}
-  foreach item $items {
-    lassign $item x y payload
-    set row [expr {$y / $band}]
-    lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $payload]
-  }
-  lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $item 2 }
-}
-
-# chain order
-# flops that share a clock net follow each other, so that most shift paths start and end on one
-# branch of the tree and need no hold buffers, and ungated flops are grouped by tile for the same reason
-proc chain_order {flops band tile} {
-  set groups {}
-  foreach flop $flops {
-    set net [[$flop findITerm CLK] getNet]
-    set key [$net getName]
-    if {[llength [$net getBTerms]]} {
-      lassign [center $flop] x y
-      lappend key [expr {$x / $tile}] [expr {$y / $tile}]
-    }
-    dict lappend groups $key $flop
-  }
-  set group_items {}
-  dict for {key members} $groups {
-    set x 0
-    set y 0
-    set items {}
-    foreach flop $members {
-      lassign [center $flop] flop_x flop_y
-      incr x $flop_x
-      incr y $flop_y
-      lappend items [list $flop_x $flop_y $flop]
-    }
-    set count [llength $members]
-    lappend group_items [list [expr {$x / $count}] [expr {$y / $count}] [serpentine $items $band]]
-  }
-  concat {*}[serpentine $group_items [expr {2 * $tile}]]
 }
 
 # scan flops by clock domain
@@ -107,8 +60,6 @@ set core_share(7) [expr {$length(7) - [llength $apb_flops]}]
 # four columns from west to east, each cut into a north chain 2c and a south chain 2c + 1,
 # so chain 7 covers the southeast corner beside the apb flops and the scan pins
 set by_x [lsort -integer -index 0 [lmap flop $core_flops { list [lindex [center $flop] 0] $flop }]]
-set band [expr {round(4 * 0.27 * $dbu)}]
-set tile [expr {round(15.0 * $dbu)}]
 set start 0
 for {set column 0} {$column < $chain_count / 2} {incr column} {
   set north [expr {2 * $column}]
@@ -121,16 +72,9 @@ for {set column 0} {$column < $chain_count / 2} {incr column} {
   set chain_flops($north) [chain_order [lrange $by_y $core_share($south) end] $band $tile]
 }
 
-# a chain never ends on the first stage of a synchronizer
-set sync_first_stage {_sync\.stage1\y}
+# chain ends
 for {set chain 0} {$chain < $chain_count} {incr chain} {
-  set flops $chain_flops($chain)
-  set last [expr {[llength $flops] - 1}]
-  while {$last > 0 && [regexp $sync_first_stage [[lindex $flops $last] getName]]} {
-    incr last -1
-  }
-  set chain_flops($chain) [concat [lrange $flops 0 [expr {$last - 1}]] [lrange $flops [expr {$last + 1}] end] \
-    [list [lindex $flops $last]]]
+  set chain_flops($chain) [off_synchronizer $chain_flops($chain)]
 }
 
 proc new_net {name} {
@@ -168,14 +112,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set order $chain_flops($chain)
   if {$chain == 7} {
     # the lockup latch must not hang on a synchronizer's first stage either
-    set apb_order [chain_order $apb_flops $band $tile]
-    set last [expr {[llength $apb_order] - 1}]
-    while {$last > 0 && [regexp $sync_first_stage [[lindex $apb_order $last] getName]]} {
-      incr last -1
-    }
-    set apb_order [concat [lrange $apb_order 0 [expr {$last - 1}]] [lrange $apb_order [expr {$last + 1}] end] \
-      [list [lindex $apb_order $last]]]
-    set order [concat $apb_order $order]
+    set order [concat [off_synchronizer [chain_order $apb_flops $band $tile]] $order]
   }
 
   puts $chain_file "chain $chain scan_in\[$chain\] scan_out\[$chain\] length [llength $order]"

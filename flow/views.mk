@@ -20,7 +20,7 @@ $(VIEWS_DIR)/genista_tex.%.sdc: $(VIEW_INPUTS) flow/views_sdc.tcl
 $(VIEWS_DIR)/genista_tex.v: $(FLOW_DIR)/final.v
 $(VIEWS_DIR)/genista_tex.spef: $(FLOW_DIR)/final.spef
 $(VIEWS_DIR)/genista_tex.gds: $(FLOW_DIR)/final.gds
-$(VIEWS_DIR)/genista_tex.scan_chains.txt: $(FLOW_DIR)/scan_chains.txt
+$(VIEWS_DIR)/genista_tex.scan_chains.txt: $(FLOW_DIR)/scan_chains_cts.txt
 $(VIEWS_DIR)/genista_tex.v $(VIEWS_DIR)/genista_tex.spef $(VIEWS_DIR)/genista_tex.gds $(VIEWS_DIR)/genista_tex.scan_chains.txt:
 	@mkdir -p $(VIEWS_DIR)
 	cp $< $@
