@@ -3,7 +3,7 @@ set -u
 cd "$(dirname "$0")/.."
 
 netlist=${1:-build/flow/final.v}
-chains=${2:-build/flow/scan_chains.txt}
+chains=${2:-build/flow/scan_chains_cts.txt}
 build=build/checks/scan_shift
 mkdir -p $build
 for file in "$netlist" "$chains"; do
