@@ -8,7 +8,7 @@ include tools/backend.mk
 include flow/backend.mk
 include flow/views.mk
 
-.PHONY: test ci-function ci-early check-cases model reference signoff release
+.PHONY: test ci-function ci-early check-cases model reference signoff release stall_capacity
 
 # continuous integration
 test: ci-function ci-flow equivalence ci-early floorplan-cases check-cases
@@ -23,6 +23,10 @@ ci-early: $(FLOW_DIR)/2_global_place.def
 check-cases:
 	python3 scripts/check_cells.py tests/cases/cells/good.def
 	python3 scripts/check_cells.py tests/cases/cells/good.v
+
+# hits beside waiting quads under result-port stalls, a listed miss kept out of the sign-off's bench
+stall_capacity:
+	tools/bench_run.sh stall_capacity
 
 # reference model and protocol models
 reference:

@@ -84,8 +84,7 @@
       "+test=registers",
       "+test=status",
       "+test=hazards",
-      "+test=survivors",
-      "+test=capacity"
+      "+test=survivors"
     ]
   },
   "spec": "doc/interface.rst",

@@ -187,10 +187,14 @@ new pass's crossbar write, and the result port keeps five quads for that
 reason.
 
 The other ``TRF_DEPTH`` - 2 entries can hold quads that wait for fills without
-slowing hits. A bilinear or point quad that waits holds one entry, and so does
-a trilinear quad whose pass two waits, because pass one's job runs and frees
-its entry. A trilinear quad whose pass one waits holds two entries once its
-pass two has been admitted.
+slowing hits while the result port takes every quad. Under periodic stalls at
+the result port, hits beside ``TRF_DEPTH`` - 2 waiting quads come back up to
+15% slower than beside none (bench run ``stall_capacity``, a listed miss).
+
+A bilinear or point quad that waits holds one entry, and so does a trilinear
+quad whose pass two waits, because pass one's job runs and frees its entry. A
+trilinear quad whose pass one waits holds two entries once its pass two has
+been admitted.
 
 The two passes of a trilinear quad are admitted one after the other, and each
 takes one entry when it is admitted, like a bilinear pass. No other new pass

@@ -200,4 +200,10 @@ module tex_data_array
 
   assign busy = sa_valid | sd_valid | xb_valid | write_done;
 
+  // checks
+  // a three-row window reaches only rows 0 and 1 of the tile below, so macros 6 and 7
+  // never read from the lower tiles of a window
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !tg_lookup || (!tg_macro_quad[6][1] && !tg_macro_quad[7][1]));
+
 endmodule

@@ -482,6 +482,10 @@ module tex_entry_control
 
     assert property (@(posedge clk) disable iff (!rst_n)
       !this_keep || (role[e] == ROLE_FIRST && !bound[e]));
+
+    // a needed mask is 16'h1111 or 16'hFFFF, so bit 4 of a stored pass is always set
+    assert property (@(posedge clk) disable iff (!rst_n)
+      state[e] == ENTRY_FREE || stored_needed[4]);
   end
 
   assert property (@(posedge clk) disable iff (!rst_n)

@@ -484,6 +484,7 @@ module genista_tex_tb;
 
   `include "genista_tex_tb_tests.svh"
   `include "genista_tex_tb_survivors.svh"
+  `include "genista_tex_tb_mutants.svh"
 
   initial begin
     int seed;
@@ -505,8 +506,14 @@ module genista_tex_tb;
       "registers": test_registers();
       "status":    test_status();
       "hazards":   test_hazards();
-      "survivors": test_survivors();
+      "survivors": begin
+        test_survivors();
+        test_mutants();
+        test_capacity();
+      end
       "capacity":  test_capacity();
+      "mutants":   test_mutants();
+      "stall_capacity": test_stall_capacity();
       default:     fail($sformatf("unknown test %s", test_name));
     endcase
     wait_idle();
