@@ -2,94 +2,435 @@ Integration notes
 =================
 
 The GPU top places eight copies of ``genista_tex``, one beside each shader
-core. Each copy is a hard macro with its own GDS, LEF, scan netlist and
-Liberty views at SS and FF. This page lists what the top must provide and what
-it can rely on.
+core. Each copy is a hard macro with its own GDS, abstract LEF, scan netlist,
+SPEF, SDC by mode and Liberty views at SS and FF, which ``make views`` writes
+into build/views. ``make views_readback`` reads them back as the top does and
+compares them with each other and with the flat block.
 
-Outline
--------
+Figures on this page come from the final layout of run r17 (commit febf681,
+``make signoff``) and from its views read back with ``make views_readback``,
+unless another run is named. Figures that rest on the
+typical-only SRAM view are marked as estimates.
 
-The block is a rectangle of 196.182 x 140.130 um (1.4:1), fixed at RTL
-freeze, with its origin at the lower left corner. The abstract LEF gives its
-pins and obstructions, and signals stay on M1 to M7.
+Outline and pins
+----------------
 
-Clocks and resets
------------------
-
-``clk`` is the LPDDR5X-8533 controller clock at 1066 MHz, which the GPU L2 also
-runs on. The L2 port logic on the top's side must use the same ``clk`` and the
-same ``rst_n``: a core reset abandons outstanding tile requests on both sides
-at once, and no fill may cross it. ``apb_pclk`` (200 MHz) is asynchronous to
-``clk`` and may come from any source; the block synchronizes everything that
-crosses.
-
-Both resets may be asserted at any time and independently. Their release is
-synchronized inside the block, so the top needs no reset synchronizer of its
-own for them. In scan modes ``test_mode`` must be 1, so that the tester
-drives reset directly.
-
-Pins
-----
+The block is a rectangle of 196.182 x 140.130 um (1.4:1), fixed at RTL freeze,
+with its origin at the lower left corner. The LEF gives it as a macro of class
+BLOCK with 998 signal pins and the two supply pins.
 
 .. list-table::
    :header-rows: 1
 
    * - Edge
-     - Pins
+     - Layer
+     - Ports
+     - Span along the edge
    * - west
-     - shader request (``sc_req_*``) in the north half, shader result
-       (``sc_res_*``) in the south half
+     - M4
+     - shader result (``sc_res_*``)
+     - y = 15.612 to 70.044 um
+   * - west
+     - M4
+     - shader request (``sc_req_*``)
+     - y = 70.140 to 139.356 um
    * - north
+     - M5
      - L2 tile request and fill (``l2_*``)
-   * - south, near the southeast corner
-     - APB (``apb_*``), ``apb_pclk``, resets, ``scan_*``, ``test_mode``
-   * - southeast corner
+     - x = 74.268 to 178.908 um
+   * - south
+     - M5
+     - APB (``apb_*``), ``apb_pclk``, ``rst_n``, ``scan_*``,
+       ``test_mode``
+     - x = 146.268 to 194.172 um
+   * - south, at the southeast corner
+     - M5
      - ``clk``
+     - x = 195.180 um
+   * - east
+     - --
+     - none
+     - --
 
-Pin order along each edge follows the port's bit order, so the copies can be
-abutted to the shader core on the west and reach the L2 crossbar to the north
-without crossing nets.
+Signal pins are 0.084 x 0.024 um on M4 and 0.024 x 0.084 um on M5, and the
+``clk`` pin is 0.024 x 0.400 um. The pin placer chose the position of each
+pin within its span, so the bits of a bus are not in bit order. The
+LEF gives the position of each pin.
 
-Timing budgets
---------------
+The abstract obstructs the block's metal as follows. Signals of the block use
+M1 to M7 only, and M8 and M9 over the block carry power only.
 
-The block is closed with these port budgets, counted from the mean clock
-arrival at the block's registers. The top must leave at least the rest of the
-period to its own side of each path.
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - M1
+     - M2
+     - M3
+     - M4
+     - M5
+     - M6
+     - M7
+     - M8
+     - M9
+   * - obstructed area
+     - 91.4%
+     - 92.5%
+     - 73.4%
+     - 74.6%
+     - 63.6%
+     - 65.1%
+     - 50.6%
+     - 17.5%
+     - 19.3%
+
+Power
+-----
+
+``VDD`` and ``VSS`` are the M9 straps of the block's M8 and M9 mesh. Each
+supply has nine straps, 1.6 um wide, running the full height of the block and
+ending on the north and south edges. They repeat every 21.6 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Layer
+     - Strap left edges (x)
+   * - ``VSS``
+     - M9
+     - 12.16 um + k x 21.6 um, k = 0 to 8
+   * - ``VDD``
+     - M9
+     - 14.76 um + k x 21.6 um, k = 0 to 8
+
+Below M9 the block has horizontal M8 strap pairs at y = 6.76 um + k x 21.6 um
+(k = 0 to 5, 4.2 um high) and one M8 strap at y = 136.36 um, joined to its own
+M7 to M5 straps, to the cell rails and to the SRAMs' M4 supply pins. The LEF
+obstructs M9 over each VSS and VDD pair, pins and the 1.0 um between them
+included, and M8 over the block's M8 straps.
+
+The top joins each copy on M9, with its own M9 straps lying on the block's M9
+pins at the same pitch and offsets. Its M8 straps may cross the copy only in
+the bands that the block's M8 strap pairs leave free. A copy
+that is mirrored about its vertical axis has its strap pairs at other offsets
+(each pair then has VDD west of VSS), so the top's grid must follow the
+orientation of each copy.
+
+The static IR drop limit is 3% per rail for the whole path from the supply to
+the cells, so the drops of the block and of the levels above it add. The
+block's own drop was measured by the sign-off command in run r17, with each
+SRAM taken at 3 mW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Limit
+     - Block
+     - Left for the GPU top and the levels above, at the block's M9 pins
+   * - ``VDD``
+     - 3%
+     - 1.75%
+     - 1.25%
+   * - ``VSS``
+     - 3%
+     - 1.60%
+     - 1.40%
+
+Clocks
+------
+
+``clk`` is the LPDDR5X-8533 controller clock at 1066 MHz, which the GPU L2 also
+runs on. The L2 port logic on the top's side must use the same ``clk`` and the
+same ``rst_n``. ``clk`` enters at the southeast corner. ``apb_pclk``
+(200 MHz) is asynchronous to ``clk`` and may come from any source, because the
+block synchronizes everything that crosses.
+
+The top balances its own tree to the ``clk`` pin of each copy with the
+insertion delay of the block. The Liberty views give it from the pin, without
+the OCV derate. The flat block's figures below count from the clock edge at the
+BUFx2_ASAP7_75t_R that the constraints put on the pin, with the 5% OCV derate,
+and use the same measure as ``scripts/clock_tree.tcl``, which gave 295.3 ps of
+insertion and 55.7 ps of skew at SS on the same layout. The SRAM clock pins
+are counted with the registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - FF
+   * - latest arrival at a register, late
+     - 295.3 ps
+     - 178.4 ps
+   * - earliest arrival at a register, early
+     - 205.9 ps
+     - 126.6 ps
+   * - arrival at the reference register, early and late
+     - 223.0 and 260.9 ps
+     - 140.5 and 163.8 ps
+   * - ``max_clock_tree_path`` of the Liberty view, 40 ps slew at the pin
+     - 267.2 ps
+     - 165.1 ps
+   * - ``min_clock_tree_path`` of the Liberty view, 40 ps slew at the pin
+     - 204.9 ps
+     - 129.2 ps
+
+The SRAM clock pins hang on the same tree. Each macro's clock buffer stands
+beside its pin, on the branch level where the macro's clock comes no later
+than the mean clock of the registers that write it. The eight SRAM clock pins
+arrive between 239.7 and 252.2 ps (late, SS), and the earliest of them is
+also the earliest clock pin of the block. Their arrivals rest on the SRAM's
+typical-only view and are estimates.
+
+Eleven buffers lie between the ``apb_pclk`` pin and the root of its tree.
+They bring the mean arrival of the ``apb_pclk`` registers to that of ``clk``
+(267.9 against 261.3 ps, late at SS), because shift mode pulses both clocks
+in phase. ``apb_pclk`` reaches its reference register at 231.7 and 267.9 ps
+(early and late) at SS, and 132.2 and 151.0 ps at FF.
+
+Port budgets
+------------
+
+The block was closed against these budgets in functional mode
+(constraints/func.sdc and the locked limits). Minimum input and output delays
+are 0. Each input is driven by a BUFx2_ASAP7_75t_R, clock uncertainty is
+28 ps for setup and 10 ps for hold, and cells and nets carry a 5% OCV derate.
 
 .. list-table::
    :header-rows: 1
 
    * - Ports
+     - Clock
      - Input and output delay (max)
+     - Output load
    * - ``sc_*``
+     - ``clk``
      - 375 ps
+     - 4 fF
    * - ``l2_*``
+     - ``clk``
      - 470 ps
+     - 8 fF
    * - ``apb_*``
-     - 2.5 ns of the 5 ns ``apb_pclk`` period
+     - ``apb_pclk``
+     - 2.5 ns of the 5 ns period
+     - 4 fF
+   * - ``scan_in``, ``scan_out``
+     - ``clk`` (``scan_in[7]`` on ``apb_pclk``)
+     - 0
+     - 4 fF
 
-The Liberty views carry the block's clock insertion delay, so a top that
-balances its own tree to the block's clock pin should use the latency that the
-views give. Insertion delay inside the block is at most 350 ps and skew at
-most 80 ps at SS.
+In shift mode every port has 4.0 ns of the 10 ns period and a load of 4 fF.
+``rst_n`` and ``apb_presetn`` are bounded to 0.938 ns from the pin, without a
+hold check.
 
-Power
------
+A budget counts from the clock arrival at the block's reference register,
+which the constraints pick nearest the mean arrival of the registers. Seen
+from the top, an ``sc_*`` input must therefore be stable 375 ps plus the
+reference register's late arrival after the ``clk`` edge (635.9 ps at SS), and
+an ``sc_*`` output is valid 375 ps minus its early arrival before the next
+edge (152.0 ps at SS). The Liberty views carry the block's internal clock
+arrivals in their arcs, so a top that times the copies with them sets no
+clock latency for the block.
 
-Supply pins are the M9 straps of the block's M8/M9 mesh. Signals use M1 to M7
-only, so the top can route over the block on M8 and M9 only with its power
-mesh. The static IR drop limit of 3% per rail is shared between the block and
-the top, since their drops add; the block's own share is reported in runs/,
-with each SRAM taken at 3 mW.
+The table gives the worst port-path slacks by interface as the Liberty views
+give them in a wrapper with the constraints above, and in parentheses as the
+flat block gives them with its own constraints. Setup is at SS and hold at FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Input setup
+     - Output setup
+     - Input hold
+     - Output hold
+   * - ``sc_req``
+     - +124.2 (+123.5) ps
+     - +179.9 (+199.9) ps
+     - +11.9 (+11.5) ps
+     - +62.7 (+69.8) ps
+   * - ``sc_res``
+     - +95.3 (+94.6) ps
+     - +110.8 (+130.8) ps
+     - +14.1 (+13.7) ps
+     - +14.9 (+28.6) ps
+   * - ``l2_req``
+     - +83.2 (+79.7) ps
+     - +175.6 (+195.5) ps
+     - +19.3 (+18.9) ps
+     - +30.7 (+37.7) ps
+   * - ``l2_fill``
+     - +92.8 (+92.0) ps
+     - +168.0 (+187.8) ps
+     - +13.4 (+13.0) ps
+     - +56.4 (+63.6) ps
+   * - ``apb``
+     - +1956.4 (+1956.1) ps
+     - +2270.4 (+2302.5) ps
+     - +11.7 (+11.6) ps
+     - +20.7 (+36.8) ps
+
+Inputs agree within 3.5 ps. Outputs have up to 32.1 ps less slack at SS and
+16.3 ps less at FF in the views, because the block's own timing credits the
+part of its tree that the reference register shares with the launching
+register (clock reconvergence pessimism removal), which a top cannot see. The
+``apb_*`` outputs lose the most, because their launching registers share the
+whole ``apb_pclk`` delay line and root buffer with the reference register. The
+``clk`` outputs lose up to 23.7 ps at SS and 13.7 ps at FF. The flat block
+timed with the top's constraints agrees with the views within 3.5 ps at SS
+and 1.9 ps at FF. No port path passes through an SRAM, so none of
+these figures rests on the SRAM view.
+
+Liberty views
+-------------
+
+Each Liberty view is written in a session that has loaded only its own
+corner's libraries, because with both corners loaded the fast view takes the
+slow corner's clock-to-output and hides hold misses at the top. The views are
+written from the functional constraints without their driving cell, so the
+driver of the ``clk`` pin is not counted into every arc.
+
+The setup and hold arcs of the views carry the block's 5% OCV derate. The
+model writer takes its clock-to-output arcs from delays without the derate,
+so ``flow/views_liberty.tcl`` scales their delay tables by the late derate,
+and those of the early groups (the groups with an ``sdf_cond``) by the early
+one. A top that applies its own OCV derate must therefore leave the
+``genista_tex`` cell out of it. With the scaling taken out of the final views
+again, they give output slacks up to 30.3 ps better at SS and 17.4 ps better
+at FF than the flat block under the same constraints.
+
+Resets
+------
+
+Both resets are active low and asserted asynchronously, and each is released
+through a two-flop synchronizer in its own domain, so the logic leaves reset
+on the second rising edge of its clock after the pin rises. The top needs no
+reset synchronizer of its own. No port accepts a transfer while the logic
+behind it is in reset. The interface page gives the full rules.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset alone
+     - Effect
+     - What the top must provide
+   * - ``rst_n``
+     - Every tag is invalidated and every quad in flight is dropped without a
+       result. Descriptors and counters are cleared. ``sc_req_ready``,
+       ``sc_res_valid``, ``l2_req_valid`` and ``l2_fill_ready`` are low. APB
+       transfers end with ``apb_pslverr`` and have no effect.
+     - ``clk`` keeps running during the reset. The L2 side is reset by the
+       same ``rst_n``, because outstanding tile requests are abandoned on both
+       sides. Software programs the descriptors again before new quads.
+   * - ``apb_presetn``
+     - Only the APB side of the crossing is reset, and a transfer in progress
+       is abandoned. ``apb_pready`` and ``apb_pslverr`` are low. Descriptors,
+       counters and texture traffic are untouched.
+     - Nothing beyond the APB3 protocol.
+
+In functional mode ``test_mode`` and ``scan_en`` must be 0. In scan modes
+``test_mode`` is 1, which makes each reset synchronizer pass its raw reset, so
+the tester controls reset.
 
 Scan
 ----
 
-Eight chains run from ``scan_in[i]`` to ``scan_out[i]`` at 100 MHz with
-``scan_en`` and ``test_mode`` high. The chain lengths differ by at most one
-flop. Chain 7 starts with the ``apb_pclk`` flops, followed by a lockup latch,
-so both clocks can be pulsed in phase. The ASAP7 scan flop has only an
-inverted output, so the data seen at ``scan_out`` are not always the values
-shifted in; the scan netlist's chain order and inversions come with the
-hand-off.
+Eight chains shift at 100 MHz with ``scan_en`` and ``test_mode`` at 1. The
+tester drives ``clk`` and ``apb_pclk`` in phase from one source. Chain 7 starts
+with the 85 ``apb_pclk`` flops, followed by the lockup latch
+``scan_lockup_latch``, so that both clocks can be pulsed together. The ASAP7
+scan flop has only an inverted output, so data at ``scan_out`` are inverted
+after a chain of odd length.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Flops each
+     - Clock
+     - Data at ``scan_out``
+   * - 0 and 1
+     - 1716
+     - ``clk``
+     - as shifted in
+   * - 2 to 6
+     - 1715
+     - ``clk``
+     - inverted
+   * - 7
+     - 1715 (85 and 1630)
+     - ``apb_pclk``, then ``clk``
+     - inverted
+
+The chains were stitched by location after global placement, and the flops
+under each clock gate or in each tile were ordered again by clock leaf once
+the clock tree was built. The chain order file
+(``genista_tex.scan_chains.txt``) holds that final order. It lists each
+chain's flops from ``scan_in`` to ``scan_out`` with the polarity of the data at
+each.
+
+SRAM model caveat
+-----------------
+
+The ``fakeram7_128x64`` has a typical-only timing view, which both Liberty
+corners use, with a 10% derate in place of the 5% on other cells. Every
+figure that depends on it is an estimate: the block's internal paths into and
+out of the SRAMs, and the arrivals at their clock pins. No arc of the Liberty
+views crosses an SRAM.
+
+Read-back of the views
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Views
+     - Compared
+     - Result
+   * - LEF and GDS
+     - The outline, and the name, layer and rectangle of every pin shape,
+       with a label on each pin. Every GDS shape on M1 to M9 must lie under a
+       LEF obstruction or pin of its layer, and no obstruction outside the
+       outline.
+     - agree: 1000 pins with 1052 shapes, no uncovered metal
+   * - LEF, scan netlist and both Liberty views
+     - port names and directions
+     - agree: 998 signal pins
+   * - scan netlist and chain order file
+     - Each chain is traced from ``scan_out`` back to ``scan_in`` through
+       buffers, for its flops in order, the lockup latch, its length and the
+       data polarity at every flop and at ``scan_out``. Every scan flop must be
+       in a chain and every scan enable driven from ``scan_en``.
+     - agree: 8 chains, 13,722 scan flops
+   * - Liberty views, each at its own corner, in a wrapper with the LEF
+     - worst setup and hold slack of the 20 port-path groups, against the
+       flat block with the same constraints (at most 10 ps apart)
+     - within 3.5 ps at SS and 1.9 ps at FF
+   * - scan netlist, SPEF and functional SDC view
+     - port-path slacks, worst setup and hold, insertion delay, against the
+       flat block with its own constraints (at most 1 ps apart)
+     - equal at SS
+   * - scan netlist and SPEF, with the block's constraints
+     - as above, at FF
+     - equal
+   * - scan netlist, SPEF and shift SDC view
+     - as above, shift mode at SS, with the scan ports
+     - equal
+
+The check fails when it cannot read a view. Its self-test moves one LEF pin by
+0.576 um, swaps two neighbouring entries of the chain order, names a Liberty
+view that does not exist and times the SS view as the FF one, and each of
+these fails.
+
+These were not read back:
+
+* The SDC views at FF. Their reference registers are those chosen at SS, so
+  the FF readback uses the block's own constraints instead.
+* Shift mode at FF.
+* The via and implant layers of the GDS, and the inside of the SRAMs, for
+  which the GDS holds the LEF abstract only.
+* The power, transition and capacitance data of the Liberty views.
+* The IR drop, which is measured on the flat block only.

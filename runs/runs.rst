@@ -141,3 +141,56 @@ means the run did not reach that stage.
      - 0 judged
      - 10,363 placed
      - r12_whole_signoff.rst
+   * - r13
+     - commit 8c9b4d8 (each trilinear pass takes its own entry)
+     - bench and detailed placement: capacity cases pass
+     - +31.4 (placed)
+     - 0
+     - --
+     - --
+     - --
+     - 52,802 cells synthesized
+     - r13_trilinear_entries.rst
+   * - r14
+     - RTL of commit 8c9b4d8, tree and chain order of commit b31aa03
+     - GDS, own checks, hold causes: 7,390 hold buffers before, 5,101 after
+     - +67.9 (flow, after ECO)
+     - 0
+     - +10.0 (flow, FF)
+     - 0
+     - 0 (router)
+     - 10,214.92 placed
+     - r14_hold_causes.rst
+   * - r15
+     - commit 1062d0e with the new bench cases
+     - function checks (lock, design, bench, coverage, mutants); the design
+       check failed on 13 bench runs (at most 12)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - r15_mutant_survivors.rst
+   * - r16
+     - commit e4a73b0
+     - whole sign-off: FAIL, sdc only (scan port delays, two stale pending
+       rows)
+     - +75.0
+     - 0
+     - +9.4 (FF)
+     - 0
+     - 0 judged
+     - 10,215 placed
+     - r16_whole_signoff.rst
+   * - r17
+     - commit febf681, fresh clone
+     - ``make signoff`` from a fresh clone (74 min) and the release bars:
+       FAIL, the two sdc delay items of the scan ports
+     - +75.0
+     - 0
+     - +9.4 (FF)
+     - 0
+     - 0 judged
+     - 10,215 placed
+     - r17_release.rst
