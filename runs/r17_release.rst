@@ -100,14 +100,25 @@ The open items
 The locked limits give the scan ports a functional window of [0, 0] ns. The
 constraints count every port budget from the register nearest the mean clock
 arrival (``at_mean_arrival``) and give the scan ports ``-max 0`` and ``-min
-0``, and the check reads them at [0, 0] ns but reports the maximum above 0.
+0``. The check reads them at [0, 0] ns and fails them with "(max above 0)".
 Every other port, with a window of non-zero width, passes on the same
-reference register. The likely cause is that register's small offset from
-the exact mean, which a zero-width window cannot absorb, but the check's
-reading was not traced. The two items are rows of signoff/pending. A form
-that counts from the mean arrival itself (``mean_clock_arrival`` with
-``-network_latency_included``) was started on a copy against this layout and
-had not ended when this record was written.
+reference register.
+
+A second form was tried on a copy of the project against this layout, with
+``signoff run --only sdc``: delays counted from ``mean_clock_arrival`` with
+``-network_latency_included``. The check refused the flag (``read/func``)
+and read the delays at -1.412e-07 ns (inputs) and 1.412e-07 ns (outputs), and
+still failed both items with "(max above 0)":
+
+::
+
+   fail input_delay/func: scan_in[0], scan_in[1], scan_in[2] and 4 more: [-1.412e-07, -1.412e-07] ns against the mean clock arrival at SS (max above 0); scan_in[7]: [-2.045e-07, -2.045e-07] ns against the mean clock arrival at SS (max above 0)
+   fail output_delay/func: scan_out[0], scan_out[1], scan_out[2] and 5 more: [1.412e-07, 1.412e-07] ns against the mean clock arrival at SS (max above 0)
+
+No delay tried meets the zero-width window as the check reads it, so either
+the window or the check's reading of it needs a change. The two items are
+the rows of signoff/pending, and the constraints keep the scan ports timed
+at zero delay from the mean arrival.
 
 ``make views_readback`` passes on the views of this layout with the
 constraints of commit febf681: LEF and GDS agree (1000 pins, 1052 shapes), the
