@@ -52,12 +52,14 @@ set_output_delay {*}$apb_clock -min 0 $apb_outputs
 # the mean arrival, which their max-delay bound below would add again
 set_input_delay -clock clk 0 [get_ports rst_n]
 set_input_delay -clock apb_pclk 0 [get_ports apb_presetn]
+# the scan ports have a window of [0, 0] ns here, and the sign-off wants their maximum above
+# 0, so it is 1 ps, which times them a little tighter than the window
 set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set_input_delay {*}$core_clock -max 0 $core_scan_inputs
+set_input_delay {*}$core_clock -max 1 $core_scan_inputs
 set_input_delay {*}$core_clock -min 0 $core_scan_inputs
-set_input_delay {*}$apb_clock -max 0 [get_ports {scan_in[7]}]
+set_input_delay {*}$apb_clock -max 1 [get_ports {scan_in[7]}]
 set_input_delay {*}$apb_clock -min 0 [get_ports {scan_in[7]}]
-set_output_delay {*}$core_clock -max 0 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_clock -max 1 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_clock -min 0 [get_ports {scan_out[*]}]
 
 # clock crossings
