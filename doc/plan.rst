@@ -184,12 +184,19 @@ the cycle in which the staged job starts. A lane read in the same cycle as an
 XB write to the entry still sees the old texels. Each of these jobs holds its
 own result-port credit, so a stall at the result port cannot delay it past the
 new pass's crossbar write, and the result port keeps five quads for that
-reason.
+reason. The staged job takes its credit once the port has room for one more
+quad. The queue head needs room for two, because it is granted only beside the
+staged job.
 
 The other ``TRF_DEPTH`` - 2 entries can hold quads that wait for fills without
 slowing hits while the result port takes every quad. Under periodic stalls at
 the result port, hits beside ``TRF_DEPTH`` - 2 waiting quads come back up to
-15% slower than beside none (bench run ``stall_capacity``, a listed miss).
+8% slower than beside none (bench run ``stall_capacity``, a listed miss).
+After a stall of six cycles or more, both entries that carry hits hold
+finished passes without a credit, and no new pass is admitted until the port
+takes a quad. The lanes then idle two cycles more in each stall window than
+beside no waiting quads, where the spare entries hold queued jobs that cover
+the gap.
 
 A bilinear or point quad that waits holds one entry, and so does a trilinear
 quad whose pass two waits, because pass one's job runs and frees its entry. A

@@ -103,6 +103,7 @@ module genista_tex
   crossbar_t         xbar;
   lane_cmd_t         lane_cmd;
   logic              lane_ready;
+  logic              lane_ready_one;
   lane_write_t       lane_write;
   logic              control_busy;
 
@@ -130,6 +131,7 @@ module genista_tex
     .xbar              (xbar),
     .lane_cmd          (lane_cmd),
     .lane_ready        (lane_ready),
+    .lane_ready_one    (lane_ready_one),
     .lane_write        (lane_write),
     .busy              (control_busy)
   );
@@ -180,6 +182,7 @@ module genista_tex
     .capture    (capture),
     .lane_cmd   (lane_cmd),
     .lane_ready (lane_ready),
+    .lane_ready_one (lane_ready_one),
     .lane_write (lane_write),
     .res_valid  (res_valid_int),
     .res_ready  (sc_res_ready),

@@ -28,6 +28,7 @@ module tex_control
 
   output lane_cmd_t          lane_cmd,
   input  logic               lane_ready,
+  input  logic               lane_ready_one,
   input  lane_write_t        lane_write,
 
   output logic               busy
@@ -219,6 +220,7 @@ module tex_control
     .read_last_generation (read_last_generation),
     .lane_cmd             (lane_cmd),
     .lane_ready           (lane_ready),
+    .lane_ready_one       (lane_ready_one),
     .busy                 (lane_busy)
   );
 

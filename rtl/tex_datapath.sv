@@ -12,6 +12,7 @@ module tex_datapath
 
   input  lane_cmd_t        lane_cmd,
   output logic             lane_ready,
+  output logic             lane_ready_one,
   output lane_write_t      lane_write,
 
   output logic             res_valid,
@@ -157,6 +158,7 @@ module tex_datapath
     .test_en     (test_en),
     .issue       (issue),
     .lane_ready  (lane_ready),
+    .lane_ready_one (lane_ready_one),
     .write_valid (result_write),
     .write_half  (stage[3].half),
     .write_color (color),

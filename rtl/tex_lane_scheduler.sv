@@ -48,6 +48,7 @@ module tex_lane_scheduler
 
   output lane_cmd_t                       lane_cmd,
   input  logic                            lane_ready,
+  input  logic                            lane_ready_one,
   output logic                            busy
 );
 
@@ -115,9 +116,10 @@ module tex_lane_scheduler
 
   assign active_busy = active_left != '0;
 
-  // lane_ready promises room for two quads beyond those on lane_cmd, so the
-  // staged job and the queue head may each hold a grant
-  assign grant = stage_valid && !stage_granted && lane_ready;
+  // the staged job needs room for one quad beyond those on lane_cmd. the queue
+  // head is granted only with room for two, because it is granted only beside
+  // a granted staged job.
+  assign grant = stage_valid && !stage_granted && lane_ready_one;
 
   assign stage_xbar   = (xbar.valid && xbar.entry == stage_entry) ? xbar.write : '0;
   assign texels_ready = ((stage_needed & ~(stage_written | stage_xbar)) == '0);

@@ -9,6 +9,7 @@ module tex_result_port
 
   input  logic             issue,
   output logic             lane_ready,
+  output logic             lane_ready_one,
 
   input  logic             write_valid,
   input  logic             write_half,
@@ -36,6 +37,7 @@ module tex_result_port
   logic [COUNT_W-1:0] pending_next;
   logic               ready_idle;
   logic               ready_issue;
+  logic               ready_any;
 
   // queue with its head in slot 0
   // complete slots form a run from slot 0 and the quad being assembled sits
@@ -129,8 +131,8 @@ module tex_result_port
   // credits
   // a quad holds a credit from its first command until it leaves. the command
   // now on lane_cmd counts at once, so a grant taken in the same cycle never
-  // shares the last credit with it. lane_ready leaves room for two quads,
-  // because the lane scheduler may hold two grants.
+  // shares the last credit with it. lane_ready leaves room for two quads, for
+  // the two grants that the lane scheduler may hold, and lane_ready_one for one.
   assign pending_next = pending + COUNT_W'(issue) - COUNT_W'(pop);
 
   always_ff @(posedge clk) begin
@@ -138,14 +140,17 @@ module tex_result_port
       pending     <= '0;
       ready_idle  <= 1'b1;
       ready_issue <= 1'b1;
+      ready_any   <= 1'b1;
     end else begin
       pending     <= pending_next;
       ready_idle  <= pending_next < COUNT_W'(DEPTH - 1);
       ready_issue <= pending_next < COUNT_W'(DEPTH - 2);
+      ready_any   <= pending_next < COUNT_W'(DEPTH);
     end
   end
 
-  assign lane_ready = issue ? ready_issue : ready_idle;
+  assign lane_ready     = issue ? ready_issue : ready_idle;
+  assign lane_ready_one = issue ? ready_idle : ready_any;
 
   // a quad counts from its first lane command until its result leaves
   assign busy = pending != '0;
@@ -153,5 +158,9 @@ module tex_result_port
   assign res_valid      = complete[0];
   assign res_data.tag   = tag[0];
   assign res_data.color = {high[0], low[0]};
+
+  // checks
+  assert property (@(posedge clk) disable iff (!rst_n)
+    pending <= COUNT_W'(DEPTH));
 
 endmodule
