@@ -219,7 +219,7 @@ are 0. Each input is driven by a BUFx2_ASAP7_75t_R, clock uncertainty is
      - 4 fF
    * - ``scan_in``, ``scan_out``
      - ``clk`` (``scan_in[7]`` on ``apb_pclk``)
-     - 0
+     - 1 ps
      - 4 fF
 
 In shift mode every port has 4.0 ns of the 10 ns period and a load of 4 fF.

@@ -194,3 +194,14 @@ means the run did not reach that stage.
      - 0 judged
      - 10,215 placed
      - r17_release.rst
+   * - r18
+     - commits 199c6d8 (sdc copies) and ff7c95f
+     - sdc on copies of the r17 layout (scan port maximum of 1 ps passes);
+       function checks and ``make stall_capacity`` on the new credit rule
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - r18_scan_ports_and_stalls.rst
