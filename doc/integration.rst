@@ -7,7 +7,7 @@ SPEF, SDC by mode and Liberty views at SS and FF, which ``make views`` writes
 into build/views. ``make views_readback`` reads them back as the top does and
 compares them with each other and with the flat block.
 
-Figures on this page come from the final layout of run r17 (commit febf681,
+Figures on this page come from the final layout of run r19 (commit ff7c95f,
 ``make signoff``) and from its views read back with ``make views_readback``,
 unless another run is named. Figures that rest on the
 typical-only SRAM view are marked as estimates.
@@ -29,7 +29,7 @@ BLOCK with 998 signal pins and the two supply pins.
    * - west
      - M4
      - shader result (``sc_res_*``)
-     - y = 15.612 to 70.044 um
+     - y = 9.468 to 70.044 um
    * - west
      - M4
      - shader request (``sc_req_*``)
@@ -37,7 +37,7 @@ BLOCK with 998 signal pins and the two supply pins.
    * - north
      - M5
      - L2 tile request and fill (``l2_*``)
-     - x = 74.268 to 178.908 um
+     - x = 74.076 to 171.612 um
    * - south
      - M5
      - APB (``apb_*``), ``apb_pclk``, ``rst_n``, ``scan_*``,
@@ -75,12 +75,12 @@ M1 to M7 only, and M8 and M9 over the block carry power only.
      - M9
    * - obstructed area
      - 91.4%
-     - 92.5%
-     - 73.4%
-     - 74.6%
-     - 63.6%
-     - 65.1%
-     - 50.6%
+     - 92.4%
+     - 74.5%
+     - 75.0%
+     - 63.9%
+     - 63.7%
+     - 52.7%
      - 17.5%
      - 19.3%
 
@@ -119,8 +119,8 @@ orientation of each copy.
 
 The static IR drop limit is 3% per rail for the whole path from the supply to
 the cells, so the drops of the block and of the levels above it add. The
-block's own drop was measured by the sign-off command in run r17, with each
-SRAM taken at 3 mW.
+block's own drop was measured by the sign-off command in run r19, with each
+SRAM taken at 3 mW, so its figures are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -131,12 +131,12 @@ SRAM taken at 3 mW.
      - Left for the GPU top and the levels above, at the block's M9 pins
    * - ``VDD``
      - 3%
-     - 1.75%
-     - 1.25%
+     - 2.13%
+     - 0.87%
    * - ``VSS``
      - 3%
-     - 1.60%
-     - 1.40%
+     - 1.98%
+     - 1.02%
 
 Clocks
 ------
@@ -151,8 +151,8 @@ The top balances its own tree to the ``clk`` pin of each copy with the
 insertion delay of the block. The Liberty views give it from the pin, without
 the OCV derate. The flat block's figures below count from the clock edge at the
 BUFx2_ASAP7_75t_R that the constraints put on the pin, with the 5% OCV derate,
-and use the same measure as ``scripts/clock_tree.tcl``, which gave 295.3 ps of
-insertion and 55.7 ps of skew at SS on the same layout. The SRAM clock pins
+and use the same measure as ``scripts/clock_tree.tcl``, which gave 302.9 ps of
+insertion and 49.9 ps of skew at SS on the same layout. The SRAM clock pins
 are counted with the registers.
 
 .. list-table::
@@ -162,33 +162,33 @@ are counted with the registers.
      - SS
      - FF
    * - latest arrival at a register, late
-     - 295.3 ps
-     - 178.4 ps
+     - 302.9 ps
+     - 187.5 ps
    * - earliest arrival at a register, early
-     - 205.9 ps
-     - 126.6 ps
+     - 215.1 ps
+     - 134.4 ps
    * - arrival at the reference register, early and late
-     - 223.0 and 260.9 ps
-     - 140.5 and 163.8 ps
+     - 235.4 and 272.9 ps
+     - 146.7 and 168.9 ps
    * - ``max_clock_tree_path`` of the Liberty view, 40 ps slew at the pin
-     - 267.2 ps
-     - 165.1 ps
+     - 266.0 ps
+     - 170.3 ps
    * - ``min_clock_tree_path`` of the Liberty view, 40 ps slew at the pin
-     - 204.9 ps
-     - 129.2 ps
+     - 205.9 ps
+     - 133.9 ps
 
 The SRAM clock pins hang on the same tree. Each macro's clock buffer stands
 beside its pin, on the branch level where the macro's clock comes no later
 than the mean clock of the registers that write it. The eight SRAM clock pins
-arrive between 239.7 and 252.2 ps (late, SS), and the earliest of them is
-also the earliest clock pin of the block. Their arrivals rest on the SRAM's
-typical-only view and are estimates.
+arrive between 255.9 and 285.5 ps (late, SS), inside the spread of the
+registers, whose earliest clock pin arrives at 253.0 ps. Their arrivals rest
+on the SRAM's typical-only view and are estimates.
 
-Eleven buffers lie between the ``apb_pclk`` pin and the root of its tree.
-They bring the mean arrival of the ``apb_pclk`` registers to that of ``clk``
-(267.9 against 261.3 ps, late at SS), because shift mode pulses both clocks
-in phase. ``apb_pclk`` reaches its reference register at 231.7 and 267.9 ps
-(early and late) at SS, and 132.2 and 151.0 ps at FF.
+Twelve buffers lie between the ``apb_pclk`` pin and the root of its tree.
+They bring the mean arrival of the ``apb_pclk`` registers to within 17.3 ps
+of that of ``clk`` (291.1 against 273.8 ps, late at SS), because shift mode
+pulses both clocks in phase. ``apb_pclk`` reaches its reference register at
+251.9 and 291.2 ps (early and late) at SS, and 143.2 and 163.6 ps at FF.
 
 Port budgets
 ------------
@@ -229,9 +229,9 @@ hold check.
 A budget counts from the clock arrival at the block's reference register,
 which the constraints pick nearest the mean arrival of the registers. Seen
 from the top, an ``sc_*`` input must therefore be stable 375 ps plus the
-reference register's late arrival after the ``clk`` edge (635.9 ps at SS), and
+reference register's late arrival after the ``clk`` edge (647.9 ps at SS), and
 an ``sc_*`` output is valid 375 ps minus its early arrival before the next
-edge (152.0 ps at SS). The Liberty views carry the block's internal clock
+edge (139.6 ps at SS). The Liberty views carry the block's internal clock
 arrivals in their arcs, so a top that times the copies with them sets no
 clock latency for the block.
 
@@ -248,40 +248,40 @@ flat block gives them with its own constraints. Setup is at SS and hold at FF.
      - Input hold
      - Output hold
    * - ``sc_req``
-     - +124.2 (+123.5) ps
-     - +179.9 (+199.9) ps
-     - +11.9 (+11.5) ps
-     - +62.7 (+69.8) ps
+     - +117.3 (+116.4) ps
+     - +120.0 (+137.5) ps
+     - +18.2 (+17.7) ps
+     - +60.4 (+70.3) ps
    * - ``sc_res``
-     - +95.3 (+94.6) ps
-     - +110.8 (+130.8) ps
-     - +14.1 (+13.7) ps
-     - +14.9 (+28.6) ps
+     - +98.8 (+97.8) ps
+     - +92.3 (+109.7) ps
+     - +22.9 (+22.4) ps
+     - +18.3 (+25.5) ps
    * - ``l2_req``
-     - +83.2 (+79.7) ps
-     - +175.6 (+195.5) ps
-     - +19.3 (+18.9) ps
-     - +30.7 (+37.7) ps
+     - +81.0 (+80.0) ps
+     - +31.2 (+48.7) ps
+     - +27.2 (+26.7) ps
+     - +24.8 (+32.0) ps
    * - ``l2_fill``
-     - +92.8 (+92.0) ps
-     - +168.0 (+187.8) ps
-     - +13.4 (+13.0) ps
-     - +56.4 (+63.6) ps
+     - +75.4 (+74.4) ps
+     - +33.7 (+51.2) ps
+     - +18.9 (+18.4) ps
+     - +59.6 (+66.8) ps
    * - ``apb``
-     - +1956.4 (+1956.1) ps
-     - +2270.4 (+2302.5) ps
-     - +11.7 (+11.6) ps
-     - +20.7 (+36.8) ps
+     - +1898.6 (+1898.2) ps
+     - +2194.3 (+2229.2) ps
+     - +10.4 (+10.3) ps
+     - +21.5 (+39.4) ps
 
-Inputs agree within 3.5 ps. Outputs have up to 32.1 ps less slack at SS and
-16.3 ps less at FF in the views, because the block's own timing credits the
+Inputs agree within 1.4 ps. Outputs have up to 35.3 ps less slack at SS and
+17.9 ps less at FF in the views, because the block's own timing credits the
 part of its tree that the reference register shares with the launching
 register (clock reconvergence pessimism removal), which a top cannot see. The
 ``apb_*`` outputs lose the most, because their launching registers share the
 whole ``apb_pclk`` delay line and root buffer with the reference register. The
-``clk`` outputs lose up to 23.7 ps at SS and 13.7 ps at FF. The flat block
-timed with the top's constraints agrees with the views within 3.5 ps at SS
-and 1.9 ps at FF. No port path passes through an SRAM, so none of
+``clk`` outputs lose up to 17.5 ps at SS and 9.9 ps at FF. The flat block
+timed with the top's constraints agrees with the views within 1.4 ps at SS
+and 0.6 ps at FF. No port path passes through an SRAM, so none of
 these figures rests on the SRAM view.
 
 Liberty views
@@ -299,7 +299,7 @@ so ``flow/views_liberty.tcl`` scales their delay tables by the late derate,
 and those of the early groups (the groups with an ``sdf_cond``) by the early
 one. A top that applies its own OCV derate must therefore leave the
 ``genista_tex`` cell out of it. With the scaling taken out of the final views
-again, they give output slacks up to 30.3 ps better at SS and 17.4 ps better
+again, they give output slacks up to 31.8 ps better at SS and 18.2 ps better
 at FF than the flat block under the same constraints.
 
 Resets
@@ -352,11 +352,11 @@ after a chain of odd length.
      - Flops each
      - Clock
      - Data at ``scan_out``
-   * - 0 and 1
+   * - 0 to 4
      - 1716
      - ``clk``
      - as shifted in
-   * - 2 to 6
+   * - 5 and 6
      - 1715
      - ``clk``
      - inverted
@@ -404,11 +404,11 @@ Read-back of the views
        buffers, for its flops in order, the lockup latch, its length and the
        data polarity at every flop and at ``scan_out``. Every scan flop must be
        in a chain and every scan enable driven from ``scan_en``.
-     - agree: 8 chains, 13,722 scan flops
+     - agree: 8 chains, 13,725 scan flops
    * - Liberty views, each at its own corner, in a wrapper with the LEF
      - worst setup and hold slack of the 20 port-path groups, against the
        flat block with the same constraints (at most 10 ps apart)
-     - within 3.5 ps at SS and 1.9 ps at FF
+     - within 1.4 ps at SS and 0.6 ps at FF
    * - scan netlist, SPEF and functional SDC view
      - port-path slacks, worst setup and hold, insertion delay, against the
        flat block with its own constraints (at most 1 ps apart)

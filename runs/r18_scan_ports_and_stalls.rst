@@ -1,5 +1,5 @@
 r18: the scan ports' functional delays, and the credit of the staged lane job
-============================================================================
+=============================================================================
 
 Scan port delays
 ----------------

@@ -205,3 +205,14 @@ means the run did not reach that stage.
      - --
      - --
      - r18_scan_ports_and_stalls.rst
+   * - r19
+     - commit ff7c95f, fresh clone
+     - ``make signoff`` from a fresh clone (81 min): SIGNOFF PASS, 28
+       passed; release bars in the main checkout: SIGNOFF PASS, 30 passed
+     - +69.7
+     - 0
+     - +9.6 (FF)
+     - 0
+     - 0 judged
+     - 10,271 placed
+     - r19_signoff_pass.rst

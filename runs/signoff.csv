@@ -6,17 +6,17 @@ genista_tex,bench_hit_rate_pct,98.61
 genista_tex,bench_trilinear_cycles_per_quad,4
 genista_tex,bench_workload_from_ns,891.3
 genista_tex,bench_workload_to_ns,4821.8
-genista_tex,cell_area_um2,10214.9
+genista_tex,cell_area_um2,10270.7
 genista_tex,core_area_um2,26056.8
 genista_tex,die_area_um2,27491
 genista_tex,excepted_endpoints,1046
 genista_tex,exceptions,12
-genista_tex,hold_slack_ns,0.009437
+genista_tex,hold_slack_ns,0.009561
 genista_tex,max_delays_ns,0.938
 genista_tex,period_ns,0.938
-genista_tex,power_mw,68.9762
-genista_tex,setup_slack_ns,0.074989
-genista_tex,synth_cells,52794
-genista_tex,timed_endpoints,56692
-genista_tex,wire_length_um,538601
+genista_tex,power_mw,68.7769
+genista_tex,setup_slack_ns,0.069721
+genista_tex,synth_cells,53324
+genista_tex,timed_endpoints,56704
+genista_tex,wire_length_um,541804
 genista_tex,workload_hit_rate_pct,98.61
