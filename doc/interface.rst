@@ -317,7 +317,9 @@ and has no effect.
    * - 0x040
      - ``CONTROL``
      - W
-     - bit 0 written as 1 clears both counters; reads 0
+     - bit 0 written as 1 clears both counters; bit 1 written as 1
+       invalidates every tile of the cache (release 1.1, see
+       `Cache invalidate`_); other bits are ignored; reads 0
    * - 0x044
      - ``STATUS``
      - R
@@ -360,6 +362,30 @@ An APB transfer takes several ``apb_pclk`` cycles: the request crosses to the
 core domain and the acknowledge crosses back through two-flop synchronizers,
 and ``apb_pready`` stays low until then. A read returns the register as the
 core domain saw it when it acted on the request.
+
+Cache invalidate
+----------------
+
+Release 1.1 only. A ``CONTROL`` write with bit 1 set is acted on by the core
+in one cycle, as every transfer is. The core refuses it if ``STATUS.busy`` was
+1 in the cycle before, that is if a quad had been accepted and not returned, a
+tile request was outstanding or a fill beat was held. A refused write ends with
+``apb_pslverr`` high and has no effect, so bit 0 of the same write clears no
+counter either. An accepted write ends without error, and the core drops every
+tile in the cycle after it acted on the write, long before the APB transfer
+ends.
+
+Every quad whose request handshake follows the end of an accepted write, and
+every quad accepted in the cycle in which the core acted on it or later,
+misses on every tile that was present before the write and fetches it again
+from the L2. The counters are not changed by the invalidate itself; look-ups
+after it count as hits or misses as usual.
+
+Software invalidates between a pass that renders into a texture and a pass
+that samples it. It stops sending quads, reads ``STATUS`` until ``busy`` is
+0, and writes ``CONTROL`` with bit 1 set. A write that ends with
+``apb_pslverr`` was refused and is repeated. A core reset also drops every
+tile, and clears the descriptors as well.
 
 Throughput and latency
 ----------------------
@@ -443,5 +469,37 @@ Requests that meet
        among quads is otherwise free
    * - APB transfer while the core domain is in reset
      - ends at once with ``apb_pslverr``, no effect
+   * - invalidate (``CONTROL`` bit 1) with the unit idle
+     - every tile is dropped; the next look-up of any tile misses, allocates
+       and requests it from the L2
+   * - invalidate with quads in flight
+     - refused: ``apb_pslverr``, no effect; the quads finish with the tiles
+       as they are
+   * - invalidate with a tile pending for a fill, or held by a waiting quad
+     - refused, because ``STATUS.busy`` is 1; the fill and the waiting quad
+       go on as if no write had been made
+   * - quad accepted in the cycle in which the core acts on the invalidate
+     - the write is accepted if the unit was idle in the cycle before, and the
+       quad looks its tiles up after they were dropped, so it misses on them
+   * - look-up, allocation or fill beat for a requested tile in the cycle in
+       which the core acts on the invalidate
+     - each implies ``STATUS.busy`` in the cycle before, so the write is
+       refused and the look-up, allocation or beat is served as usual
+   * - fill beat with no request outstanding in that cycle
+     - taken and dropped, as at any time; the invalidate is accepted
+   * - bits 0 and 1 in one ``CONTROL`` write
+     - accepted: both counters are cleared and every tile is dropped;
+       refused: neither happens
+   * - core reset during an invalidate write
+     - as for any write under `Reset of one domain alone`_; the reset drops
+       every tile in any case, and the write either took effect and ends
+       without error or ends with ``apb_pslverr``
+   * - APB reset during an invalidate write
+     - the transfer is abandoned; if the core had acted on it, the tiles
+       were dropped, and otherwise it never acts on it
+   * - invalidate in the first cycle after either reset ends
+     - served normally: after a core reset the unit is idle and the write is
+       accepted; after an APB reset it is judged by ``STATUS.busy`` as
+       usual
    * - core reset during an APB transfer
      - as under `Reset of one domain alone`_

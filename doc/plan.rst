@@ -286,6 +286,46 @@ released by the entries already admitted.
 Fill beats are taken into a fill register; the merge stage inserts a bubble
 and the beat is written at SA into all eight macros at once.
 
+Cache invalidate
+----------------
+
+Release 1.1 adds an invalidate of the whole cache, for a GPU that renders into
+a texture and then samples it. Writing ``CONTROL`` bit 1 as 1 drops every tile,
+so that every later look-up misses and refetches from the L2. It is made only
+while the unit is idle, which keeps it out of every rule above: no tile is
+pending, held or being read, no fill is outstanding and no tile request is
+queued, so no eviction, fill or replay can meet it.
+
+The register block already keeps the ``busy`` flag of the STATUS register, the
+OR of every unit's busy signal registered once. In the cycle in which the core
+acts on a ``CONTROL`` write with bit 1 set, it refuses the write if that flag is
+set, that is if the unit was busy in the cycle before. A refused write has no
+effect at all, its bit 0 included, and ends with ``apb_pslverr``. An accepted
+write sets a one-cycle invalidate register, and in the next cycle the tag
+array clears all 32 valid bits. An allocation in that cycle would be kept,
+because the clear applies to the old valid bits before the allocations of the
+cycle are ORed in, but none can occur: a quad accepted in the cycle before the
+write was acted on reaches the tag stage five cycles after it. The written
+beat flags, addresses and round-robin pointers are left as they are, since a
+tile that is not valid is neither hit nor pending, and an allocation clears
+its beat flags. A fill beat that arrives for a cleared tile finds no request
+outstanding, so it is taken and dropped, as before.
+
+The one-cycle loop of the tag stage (compare, pick, tag write) gains no gate:
+the clear masks the stored valid bits ahead of the OR with the new
+allocations, and the invalidate register sits beside the tag array. The
+refusal uses the registered busy flag, so no path from the units' busy
+signals reaches the tag array in the same cycle.
+
+The counters keep their meaning. An invalidate changes neither count, and the
+look-ups after it count as misses until their tiles are filled again. A core
+reset clears the invalidate register with the rest of the core domain.
+
+The invalidate came as an ECO on the routed release 1.0. Its RTL change is a
+patch that the build applies to a copy, and the cells it needs are copied into
+the routed database, where the invalidate register joins a scan chain and the
+nearest leaf of the clock tree (see the integration notes and runs/).
+
 Data array
 ----------
 
