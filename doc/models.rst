@@ -6,7 +6,10 @@ the flush for replays, the stored pass-one results of trilinear quads and the
 fills form a protocol whose state is read in one stage of the cache pipeline
 and written in a later one. The APB crossing and the L2 port carry messages
 across clock and reset domains. Both are checked as Murphi models in
-``model/`` before their RTL is written. ``make model`` generates a verifier
+``model/`` before their RTL is written. The cache invalidate of release 1.1
+is checked by a third model, a smaller copy of the pipeline model with the
+register block's refusal and the clear of the tag array added, and the
+message model carries its refusal across the APB crossing. ``make model`` generates a verifier
 from each model with rumur, compiles it with ``-O2 -mcx16`` and runs it. The
 generated C and the verifiers go to ``build/model/`` and are not kept.
 
@@ -189,15 +192,125 @@ The model checks the following properties.
   is not serving.
 * From every reachable state the APB master can return to idle and every
   pending tag can be filled.
+* A write that the core refuses ends with PSLVERR and leaves no value behind,
+  and a write is never refused while the unit has not been busy since the
+  last core reset.
+
+Every write of the message model is a ``CONTROL`` write with bit 1 set. Out of
+reset, the unit's busy signal takes any value in every core cycle. The core
+registers it into the busy flag, refuses a write while the flag is set and
+returns the refusal with its acknowledge. A core reset clears the flag. A
+write that is never refused behaves as any other register write, so the
+model still covers every transfer of release 1.0.
+
+Invalidate model
+----------------
+
+``model/invalidate.m`` is the pipeline model cut down to bilinear quads, with
+the register block and the invalidate added. It advances one core clock cycle
+per transition as the pipeline model does, and keeps its stages, its holds,
+its replays and flushes, its victim pick and its fill bubble unchanged. In
+every cycle the environment may make the core act on a ``CONTROL`` write with
+bit 1 set. The core refuses the write when the registered busy flag is set.
+An accepted write sets the invalidate register, and in the next cycle the tag
+array sets every valid bit to that cycle's allocations, whether or not the
+pipeline stalls. Tile addresses, pending flags, data words and the round-robin
+pointer are left as they are.
+
+The busy flag registers the busy signal of ``STATUS`` as the interface
+specification defines it: a quad accepted and not returned, a tile request
+outstanding at the L2 port, or a fill beat held in the fill register. The RTL
+ORs the valid flags of every stage as well. Since every one of them implies a
+term of the model's busy signal, the RTL refuses in every case in which the
+model does, and possibly in more.
+
+The L2 side keeps every outstanding request as a pair of tag slot and tile, so
+that a slot that is requested again while its first request is outstanding
+holds two. Beats return in any order. A beat is taken into the fill register
+only if its slot is valid and pending in the cycle in which it arrives, and is
+dropped otherwise, as in the RTL.
+
+The texture in the L2 carries a one-bit version, and every fill beat carries
+the version of the cycle in which it returns. A render toggles the version
+and may happen only while the unit is idle, and software then sends no quad
+until the core accepts an invalidate, except in the cycle in which it accepts
+it. Every quad records the version of the cycle in which it was accepted.
+
+.. list-table:: Invalidate model sizes
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - TRF entries
+     - 2
+   * - tags
+     - 2
+   * - distinct tiles
+     - 3
+   * - tiles a window
+     - 1 or 2
+   * - windows a round
+     - 1
+   * - fill beats a tile
+     - 1
+   * - quads in flight
+     - 2 (bilinear)
+   * - IN depth
+     - 2
+   * - lane stages
+     - 1
+   * - result port depth
+     - 1
+   * - texture versions
+     - 2
+
+These are the smallest sizes at which an invalidate write can meet a fill in
+flight, a quad that waits for it and a second quad that allocates or hits
+beside it, and at which a slot can be evicted and allocated again.
+
+The model checks the following properties.
+
+* The clear never drops a tile that is pending or held. A tile counts as held
+  while an entry waits for it and while a window reads it at SA.
+* No window is looked up at TG in the cycle in which the valid bits are
+  cleared. The plan states that no allocation can meet the clear, and this
+  check also shows that every quad in flight when the write is accepted looks
+  its tiles up after the clear.
+* No held or pending tile is chosen as a victim.
+* A fill beat is written only into a slot that is valid and awaits it, and
+  only for the tile that the slot holds, so no fill lands in a reallocated
+  slot.
+* Every hit reads a slot that holds one of the window's tiles, with its beat
+  written, and of the version that the quad was accepted with. A quad whose
+  request follows an accepted invalidate therefore never reads a tile that
+  was filled before it.
+* A look-up is made only for an entry that its quad owns, a lane reads only an
+  entry whose texels belong to its quad and are written, a result leaves only
+  for a quad in flight, and the result port never overflows.
+* No reachable state is a deadlock, and in every reachable state with a quad
+  in flight, no request outstanding, an empty fill register and no write, a
+  cycle without a new request and with the result port ready changes the
+  state.
+
+Scratch copies with one added assertion each confirmed that the model reaches
+the cases that the specification lists: a refused write beside a held fill
+beat, beside a quad that waits for a pending tile and beside a look-up at TG,
+an accepted write beside valid tiles, beside a quad accepted in the cycle
+before and beside a quad accepted in the same cycle after a render, hits on
+tiles filled after the invalidate, eviction and the no-victim rule. A tile
+request outstanding with no quad in flight is not reachable, because a tile
+is requested only for a quad that then waits for it.
 
 Results
 -------
 
-The figures below come from ``make model`` with four verifier threads, run on
-the model of the commit that brings in the present register-file entry rules.
-The same model with pass two allowed into its own pass one's entry stops after
-1,129,126 states with the assertion "pass-one results dropped while pass two
-still needs them" (the last finding below).
+The figures below come from ``make -C model`` with two verifier threads
+(``THREADS=2``), run on the models that bring in the cache invalidate. The
+pipeline model is unchanged since the commit that brings in the present
+register-file entry rules. That model with pass two allowed into its own pass
+one's entry stops after 1,129,126 states with the assertion "pass-one results
+dropped while pass two still needs them" (the last finding of the pipeline
+model below).
 
 .. list-table:: Model runs
    :header-rows: 1
@@ -210,15 +323,23 @@ still needs them" (the last finding below).
    * - pipeline
      - 13,803,252
      - 20,143,254
-     - 122 s
+     - 413 s
      - no error, no deadlock, no stuck quad
    * - messages
-     - 267,606
-     - 4,164,283
-     - 8 s
+     - 1,627,597
+     - 50,150,157
+     - 127 s
      - no error, both liveness properties hold
+   * - invalidate
+     - 104,906
+     - 288,038
+     - 3 s
+     - no error, no deadlock, no stuck quad
 
-The pipeline model's time limit in ``model/Makefile`` is 900 s.
+With four threads, the Makefile's default, the same pipeline model had taken
+122 s. With two it runs past five minutes. The time limit in
+``model/Makefile`` is 900 s. Before the refusal was added, the message model
+explored 267,606 states in 8 s with four threads.
 
 What the models leave out
 -------------------------
@@ -255,8 +376,27 @@ leaves out the following.
   as every texel of its pass has been found, and lets XB wait for the old
   pass's last lane read, while the RTL waits until that read is scheduled.
 
-Neither model contains data values, coordinates, wrap, the merge of texels
-into windows, the crossbar, descriptors or the counters. The message model
+The invalidate model leaves out the following.
+
+* Trilinear quads, the stored pass-one results and the generation check. The
+  invalidate touches only the tag array and the register block, and the
+  pipeline model covers the rest at larger sizes.
+* Bit 0 of the same write and the counters. The message model carries the
+  refusal of any write across the crossing, and a refused write changes
+  nothing in the core, its bit 0 included.
+* The APB crossing and both resets. The write is an input to the core in the
+  cycle in which the core acts on it, which the message model covers.
+* Quads that software sends between a render and the accepted invalidate,
+  other than in the cycle in which the core accepts it. The specification
+  promises nothing for them. A quad accepted in the cycle before that one is
+  covered by the check that no look-up meets the clear, not by the version.
+* The version is one bit, so a tile that is two renders old reads as current.
+  Reaching it needs two renders with no quad between them, which the software
+  rule already forbids, and a stale read after one render is found first.
+
+Neither the pipeline model nor the message model contains data values,
+coordinates, wrap, the merge of texels into windows, the crossbar,
+descriptors or the counters. The message model
 carries writes only (a read uses the same handshake), one tag slot on the L2
 port, and one reset of each domain in every run. Its synchronizers take a
 new value at every edge of their clock, so metastability that adds a cycle of
@@ -265,10 +405,10 @@ delay is covered only by the free interleaving of the two clocks.
 Findings and decisions
 ----------------------
 
-Each item below is a rule that the RTL must follow. The first four and the
-last were found as counterexamples (the first four are listed in the next
-section) and fixed in the models. The others were decided while writing the
-models.
+Each item below is a rule that the RTL must follow, except the last two,
+which decide how the models check. The first four and the sixteenth were
+found as counterexamples (the first four are listed in the last section)
+and fixed in the models. The others were decided while writing the models.
 
 #. TG masks, besides the previous cycle's allocations, every tag that the
    previous window looked up. TA registers its candidates while that window
@@ -338,6 +478,92 @@ models.
    the first write-back is rejected in the next cycle. With the rule, B's
    pass two waits for another entry while entry 2 is kept, and loads the
    results from it.
+
+#. The core judges a ``CONTROL`` write with bit 1 by the busy flag of the
+   cycle before, as the specification states, and the clear applies in the
+   cycle after. A quad accepted in the cycle before the write is acted on
+   reaches TG five cycles later in the model, so every quad that the busy flag
+   cannot see looks its tiles up after the clear.
+#. The clear applies whether or not the window pipeline stalls at XB, because
+   the valid bits sit outside the stage registers.
+#. A beat that arrives for a slot that is not valid and pending is dropped,
+   judged by the state of the cycle in which it arrives, as the fill register
+   does in the RTL.
+#. Freedom from deadlock cannot show a quad that waits forever beside an
+   accepted invalidate, because every write changes the invalidate register.
+   The model therefore keeps the pipeline model's check that a cycle with
+   nothing to come from outside changes the state. With that check removed,
+   the copy without the refusal reports no error at all.
+#. In the message model, transfer IDs repeat every three transfers, so a
+   refused write can meet a register value left by an earlier accepted write
+   with the same ID. The check that a write answered with PSLVERR leaves no
+   value fails only when that same transfer took effect and its value is still
+   in the register. A value that a later core reset cleared counts as no value,
+   as before.
+
+Invalidate counterexamples
+--------------------------
+
+The model of the invalidate as specified found no error in its first run.
+Every counterexample below comes from a scratch copy with the refusal or the
+clear removed. Each was run to show that the check catches the fault, and
+each trace is a bench test. Cycle 1 is the first transition after reset.
+When one copy stopped at a check, that check was removed in the next copy so
+that the following consequence could be found. The last two copies
+(``no clear`` and the evicting copy) show that the version check and the
+reallocated-slot check fail on a bad design.
+
+.. list-table:: Counterexamples of the invalidate
+   :header-rows: 1
+
+   * - case
+     - what the model found
+     - what the specification says
+   * - no refusal
+     - 7 cycles: a quad accepted in cycle 1 is in TA when the core acts on the
+       write in cycle 6, and its look-up at TG in cycle 7 meets the clear
+     - the write is refused, because ``STATUS.busy`` was 1 in cycle 5
+   * - no refusal, look-up check removed
+     - 8 cycles: the first quad allocates a tile at TG in cycle 7, when the
+       core acts on the write, and the clear in cycle 8 drops the tile while
+       the quad holds it and its fill is outstanding
+     - the write is refused, and the fill and the waiting quad go on as if
+       no write had been made
+   * - no refusal, drop check removed
+     - 12 cycles: a beat is taken for a pending slot in cycle 8, the core acts
+       on the write in cycle 10 while the fill bubble is at TA, the clear in
+       cycle 11 drops the slot, and the beat is written at SA in cycle 12
+       into the invalid slot
+     - a fill beat for a requested tile in the cycle in which the core acts
+       implies ``STATUS.busy`` in the cycle before, so the write is refused
+   * - no refusal, fill checks removed
+     - 11 cycles: a quad misses in cycle 7, the core acts on the write in
+       cycle 8, the clear drops the pending tile in cycle 9, the beat that
+       returns in cycle 10 finds no pending slot and is dropped, and the quad
+       then waits forever
+     - the write is refused, and every accepted quad returns
+   * - clear removed
+     - 38 cycles: a tile is filled in cycle 12 and both quads return, a
+       render follows, and a write accepted in cycle 31, the cycle of a new
+       quad's request handshake, leaves the tile valid. The quad hits on it
+       at TG in cycle 36 and reads it at SA in cycle 38
+     - the quad accepted in the cycle in which the core acts on the write
+       misses on every tile present before it and fetches it again
+   * - victim pick ignores pending tiles
+     - 12 cycles: a window that misses on two tiles in cycle 10 evicts a
+       pending tile whose beat was taken in cycle 8, and the beat is written
+       at SA in cycle 12 into the reallocated slot
+     - a tile with outstanding requests is never evicted
+
+The message model was also run with three faults: a refusal returned as
+OKAY, a refused write that still takes effect, and a busy flag that holds its
+value and is not cleared by a core reset. They stopped at "write acknowledged
+without effect", "write reported PSLVERR and took effect" and "invalidate
+refused with the unit idle since the core reset". A busy flag that follows
+the busy signal but is not cleared by the reset is harmless. The detector
+leaves reset as "request already seen", so the core acts on a write no
+earlier than the second cycle after a core reset, and the flag has by then
+been loaded from the busy signal.
 
 Counterexamples as bench tests
 ------------------------------

@@ -5,7 +5,7 @@ RUMUR ?= rumur
 CC = cc
 CFLAGS = -O2 -mcx16
 
-MODELS = pipeline messages
+MODELS = pipeline messages invalidate
 
 all: $(MODELS:%=$(BUILD)/%.verifier) $(MODELS:%=$(BUILD)/%.log)
 

@@ -24,6 +24,7 @@ type
   flag_t: record
     value: boolean;
     id: id_t;
+    refused: boolean;
   end;
 
   slot_entry_t: record
@@ -67,6 +68,8 @@ var
   seen: boolean;
   ack: flag_t;
   register: value_t;
+  busy_flag: boolean;
+  busy_seen: boolean;
 
   slots: array [slot_t] of slot_entry_t;
   l2: array [slot_t] of l2_entry_t;
@@ -111,6 +114,8 @@ begin
   clear_flag(ack);
   seen := true;
   register := ID_COUNT;
+  busy_flag := false;
+  busy_seen := false;
   for s: slot_t do clear_slot(s); end;
 end;
 
@@ -158,6 +163,8 @@ begin
   clear_flag(ack);
   seen := false;
   register := ID_COUNT;
+  busy_flag := false;
+  busy_seen := false;
   for s: slot_t do clear_slot(s); clear_l2(s); end;
 end;
 
@@ -234,7 +241,7 @@ begin
         if acknowledged.value then
           assert acknowledged.id = master_id "stale acknowledge ends a later transfer";
           pready := true;
-          pslverr := false;
+          pslverr := acknowledged.refused;
           request := false;
           slave := S_IDLE;
         elsif flag then
@@ -265,7 +272,7 @@ begin
     case M_ACCESS:
       if ready then
         if failed then
-          assert register != master_id "write reported PSLVERR and took effect";
+          assert effects[master_id] = 0 | register != master_id "write reported PSLVERR and took effect";
           outcome[master_id] := SLVERR;
         else
           assert effects[master_id] = 1 "write acknowledged without effect";
@@ -280,9 +287,11 @@ end;
 end;
 
 -- clk edge
-ruleset allocate: 0..TILE_COUNT; send: boolean; return_slot: 0..SLOT_COUNT; return_beat: beat_t; l2_late: boolean do
+-- every write is a CONTROL write with bit 1, refused while the unit was busy in the cycle before
+ruleset allocate: 0..TILE_COUNT; send: boolean; return_slot: 0..SLOT_COUNT; return_beat: beat_t; l2_late: boolean; busy: boolean do
 rule "clk"
   (allocate = 0 | !core_in_reset())
+  & (!busy | !core_in_reset())
   & (!send | (!core_in_reset() & !l2_in_reset()))
   & (!l2_late | l2_in_reset())
   & (return_slot = 0 | (!core_in_reset() & !l2_in_reset() & l2[return_slot - 1].busy & l2[return_slot - 1].beats[return_beat]))
@@ -312,11 +321,15 @@ begin
         assert !ack.value "request acted on while acknowledge is high";
         assert outcome[apb_data] = OPEN | outcome[apb_data] = ABANDONED "core acted on a request that was answered already";
         assert effects[apb_data] = 0 "write took effect twice";
-        effects[apb_data] := 1;
-        register := apb_data;
+        assert !busy_flag | busy_seen "invalidate refused with the unit idle since the core reset";
+        if !busy_flag then
+          effects[apb_data] := 1;
+          register := apb_data;
+        end;
         seen := true;
         ack.value := true;
         ack.id := apb_data;
+        ack.refused := busy_flag;
       elsif !requested then
         seen := false;
         clear_flag(ack);
@@ -362,6 +375,9 @@ begin
           end;
         end;
       end;
+
+      busy_flag := busy;
+      busy_seen := busy_seen | busy;
     end;
 
     if return_slot != 0 then
