@@ -7,6 +7,7 @@ include tools/equivalence.mk
 include tools/backend.mk
 include flow/backend.mk
 include flow/views.mk
+include scripts/proofs.mk
 include scripts/reports.mk
 
 .PHONY: test ci-function ci-early check-cases model reference signoff release stall_capacity
