@@ -367,25 +367,43 @@ Cache invalidate
 ----------------
 
 Release 1.1 only. A ``CONTROL`` write with bit 1 set is acted on by the core
-in one cycle, as every transfer is. The core refuses it if ``STATUS.busy`` was
-1 in the cycle before, that is if a quad had been accepted and not returned, a
-tile request was outstanding or a fill beat was held. A refused write ends with
-``apb_pslverr`` high and has no effect, so bit 0 of the same write clears no
-counter either. An accepted write ends without error, and the core drops every
-tile in the cycle after it acted on the write, long before the APB transfer
-ends.
+in one cycle, as every transfer is. The core refuses it if ``STATUS.busy``, as
+a read acted on in that cycle would return it, is 1. That flag registers the
+unit's busy state of the cycle before: a quad accepted and not returned, a
+tile request outstanding or a fill beat held. A quad whose request handshake
+completes at the end of cycle n, and whose result handshake completes at the
+end of cycle m, makes the flag 1 from cycle n + 2 to cycle m + 1. A beat that no tile awaits is dropped as it
+is taken and is never held, so it never makes the unit busy.
 
-Every quad whose request handshake follows the end of an accepted write, and
-every quad accepted in the cycle in which the core acted on it or later,
-misses on every tile that was present before the write and fetches it again
-from the L2. The counters are not changed by the invalidate itself; look-ups
-after it count as hits or misses as usual.
+A refused write ends with ``apb_pslverr`` high and has no effect, so bit 0 of
+the same write clears no counter either. An accepted write ends without error,
+and the core drops every tile in the cycle after it acted on the write, long
+before the APB transfer ends.
+
+After an accepted write, the first look-up of each tile that was present
+misses, allocates the tile and requests it again from the L2. No quad accepted
+in the cycle in which the core acted on the write, or later, returns a texel
+that was in the cache before the write. Later look-ups of a refetched tile
+find it pending or present and count as usual. The invalidate itself changes
+neither counter.
+
+The core acts on the write at a cycle that no port shows, somewhere between
+the APB setup phase and ``apb_pready``. A quad accepted during the transfer can
+therefore meet the write either way, and the order is free: it may return
+texels from before the write or refetched ones, and the write may be accepted
+or refused. Every quad accepted after the end of an accepted write sees only
+refetched tiles.
+
+Bits 2 to 31 of ``CONTROL`` must be written as 0. Release 1.0 ignored bit 1,
+so a write of 0xFFFF_FFFF that cleared the counters there also invalidates
+here, and is refused as a whole while the unit is busy.
 
 Software invalidates between a pass that renders into a texture and a pass
-that samples it. It stops sending quads, reads ``STATUS`` until ``busy`` is
-0, and writes ``CONTROL`` with bit 1 set. A write that ends with
-``apb_pslverr`` was refused and is repeated. A core reset also drops every
-tile, and clears the descriptors as well.
+that samples it. It stops sending quads, takes every result, reads ``STATUS``
+until ``busy`` is 0, and writes ``CONTROL`` with bit 1 set. A write that ends
+with ``apb_pslverr`` was refused and is repeated, and so is a write abandoned
+by an APB reset, since its effect is unknown. A repeated invalidate does no
+harm. A core reset also drops every tile, and clears the descriptors as well.
 
 Throughput and latency
 ----------------------
@@ -486,7 +504,13 @@ Requests that meet
      - each implies ``STATUS.busy`` in the cycle before, so the write is
        refused and the look-up, allocation or beat is served as usual
    * - fill beat with no request outstanding in that cycle
-     - taken and dropped, as at any time; the invalidate is accepted
+     - taken and dropped, as at any time, without filling the fill register;
+       it does not make the unit busy, so the write is judged as if it had
+       not come
+   * - quad accepted, or result taken, while an invalidate write is in
+       flight on APB
+     - the order is free, as under `Cache invalidate`_; after an accepted
+       write ends, every new quad sees only refetched tiles
    * - bits 0 and 1 in one ``CONTROL`` write
      - accepted: both counters are cleared and every tile is dropped;
        refused: neither happens
@@ -497,9 +521,12 @@ Requests that meet
    * - APB reset during an invalidate write
      - the transfer is abandoned; if the core had acted on it, the tiles
        were dropped, and otherwise it never acts on it
-   * - invalidate in the first cycle after either reset ends
-     - served normally: after a core reset the unit is idle and the write is
-       accepted; after an APB reset it is judged by ``STATUS.busy`` as
-       usual
+   * - invalidate in the first cycle after a core reset ends
+     - while the APB side still sees the core in reset the write ends at
+       once with ``apb_pslverr`` and no effect, as every transfer does; the
+       reset has dropped every tile in any case. Once the core is seen out of
+       reset the write is judged by ``STATUS.busy`` like any other
+   * - invalidate in the first cycle after an APB reset ends
+     - served normally and judged by ``STATUS.busy``
    * - core reset during an APB transfer
      - as under `Reset of one domain alone`_

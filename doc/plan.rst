@@ -299,7 +299,12 @@ queued, so no eviction, fill or replay can meet it.
 The register block already keeps the ``busy`` flag of the STATUS register, the
 OR of every unit's busy signal registered once. In the cycle in which the core
 acts on a ``CONTROL`` write with bit 1 set, it refuses the write if that flag is
-set, that is if the unit was busy in the cycle before. A refused write has no
+set, that is if the unit was busy in the cycle before. The argument rests on
+one invariant: every pending or held tile, queued tile request, held fill beat
+and look-up belongs to a quad that has been accepted and not returned, and a
+beat that no tile awaits is dropped as it is taken and never fills the fill
+register. A clear flag therefore means that no tile is pending or held and no
+fill or look-up is on its way. A refused write has no
 effect at all, its bit 0 included, and ends with ``apb_pslverr``. An accepted
 write sets a one-cycle invalidate register, and in the next cycle the tag
 array clears all 32 valid bits. An allocation in that cycle would be kept,
@@ -310,6 +315,11 @@ beat flags, addresses and round-robin pointers are left as they are, since a
 tile that is not valid is neither hit nor pending, and an allocation clears
 its beat flags. A fill beat that arrives for a cleared tile finds no request
 outstanding, so it is taken and dropped, as before.
+
+The invalidate register, the busy flag and the 32 valid bits are clocked by
+the ungated ``clk``, so the clear is written in an idle unit, in which every
+activity-gated stage is stopped. The equivalence proof of the ECO netlist
+compares each register's clock with that of the synthesized netlist.
 
 The one-cycle loop of the tag stage (compare, pick, tag write) gains no gate:
 the clear masks the stored valid bits ahead of the OR with the new
@@ -323,8 +333,10 @@ reset clears the invalidate register with the rest of the core domain.
 
 The invalidate came as an ECO on the routed release 1.0. Its RTL change is a
 patch that the build applies to a copy, and the cells it needs are copied into
-the routed database, where the invalidate register joins a scan chain and the
-nearest leaf of the clock tree (see the integration notes and runs/).
+the routed database, where the invalidate register joins the nearest ungated
+leaf of the clock tree. It is stitched into one of the shorter scan chains, so
+the eight chains still differ by at most one flop (see the integration notes
+and runs/).
 
 Data array
 ----------
