@@ -7,16 +7,21 @@ include tools/equivalence.mk
 include tools/backend.mk
 include flow/backend.mk
 include flow/views.mk
+include eco/eco.mk
 include scripts/proofs.mk
 include scripts/reports.mk
 
-.PHONY: test ci-function ci-early check-cases model reference signoff release stall_capacity
+.PHONY: test ci-function ci-eco-function ci-early check-cases model reference signoff release stall_capacity
 
 # continuous integration
-test: ci-function ci-flow equivalence ci-early floorplan-cases check-cases
+test: ci-function ci-eco-function ci-flow equivalence ci-early floorplan-cases check-cases
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/function
+
+# the testbench of release 1.1 on its patched copy of the RTL
+ci-eco-function: eco_source
+	signoff run signoff/genista_tex_eco.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff/eco_function
 
 ci-early: $(FLOW_DIR)/2_global_place.def
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(FLOW_DIR)/2_global_place.def
@@ -37,14 +42,27 @@ reference:
 model:
 	$(MAKE) -C model
 
-# whole sign-off of the routed block, rebuilt from the checkout
-# synthesis, layout to GDS with both timing rounds, and the views come first, then the
-# project's own checks on the same layout, and the sign-off records its figures
-signoff: gds views
-	$(MAKE) final_checks
-	$(MAKE) scan_shift
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --record
+# whole sign-off, rebuilt from the checkout
+# release 1.0 is built to GDS and signed off, the invalidate ECO is made on its routed database,
+# and the ECO layout, which the views come from, gets the project's own checks and its own sign-off.
+# every step runs, and the target fails if any of them failed
+ECO_SIGNOFF_CONFIG := signoff/genista_tex_eco.toml
+ECO_CHECKS := CHECK_DIR=$(ECO_DIR) CHECK_CHAINS=$(ECO_DIR)/scan_chains.txt
 
-# release bars on the signed-off layout
+signoff: gds views
+	@status=0; \
+	$(MAKE) final_checks || status=1; \
+	$(MAKE) scan_shift || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --record || status=1; \
+	$(MAKE) final_checks $(ECO_CHECKS) || status=1; \
+	$(MAKE) scan_shift $(ECO_CHECKS) || status=1; \
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --record || status=1; \
+	if [ $$status -ne 0 ]; then echo "MAKE SIGNOFF FAIL"; else echo "MAKE SIGNOFF PASS"; fi; \
+	exit $$status
+
+# release bars on both signed-off layouts
 release: gds views
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --release --out build/signoff/release
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --release --out build/signoff/release || status=1; \
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --release --out build/signoff/release_eco || status=1; \
+	exit $$status

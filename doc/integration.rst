@@ -335,6 +335,50 @@ In functional mode ``test_mode`` and ``scan_en`` must be 0. In scan modes
 ``test_mode`` is 1, which makes each reset synchronizer pass its raw reset, so
 the tester controls reset.
 
+Cache invalidate
+----------------
+
+Release 1.1 adds an invalidate of the whole texture cache, for a pass that
+samples a texture that an earlier pass rendered into. Release 1.0 drops its
+tiles only on a core reset, which also clears the descriptors.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Bit
+     - Access
+     - Function
+   * - ``CONTROL`` (0x040)
+     - 0
+     - W
+     - 1 clears ``HIT_COUNT`` and ``MISS_COUNT``
+   * - ``CONTROL``
+     - 1
+     - W
+     - 1 invalidates every tile; refused with ``apb_pslverr`` while the unit
+       is busy
+   * - ``STATUS`` (0x044)
+     - 0
+     - R
+     - ``busy``: a quad accepted and not returned, a tile request outstanding
+       or a fill beat held
+
+The GPU runs this sequence on each copy between the render pass and the
+sampling pass, once the render pass's writes have reached the L2:
+
+#. Stop sending quads to the copy and take every result that is still due.
+#. Read ``STATUS`` until ``busy`` reads 0.
+#. Write ``CONTROL`` with bit 1 set (0x2, or 0x3 to clear the counters as
+   well).
+#. If the write ends with ``apb_pslverr``, a quad or a fill was still in
+   flight. Go back to step 2.
+#. Send the sampling pass's quads. Every tile is fetched again from the L2.
+
+The descriptors are kept, so they need not be written again. The write takes
+effect in the core domain before ``apb_pready`` rises, so no further wait is
+needed after it.
+
 Scan
 ----
 

@@ -51,8 +51,12 @@ $(FLOW_DIR)/7_final.odb $(FLOW_DIR)/7_final.def $(FLOW_DIR)/7_final.v $(FLOW_DIR
 
 finish: $(FLOW_DIR)/7_final.def
 
-scan_shift: $(FLOW_DIR)/final.v
-	$(SCAN_SHIFT_COMMAND) $(FLOW_DIR)/final.v $(FLOW_DIR)/scan_chains_cts.txt
+# the own checks run on the release's layout or, with CHECK_DIR and CHECK_CHAINS, on another
+CHECK_DIR := $(FLOW_DIR)
+CHECK_CHAINS := $(FLOW_DIR)/scan_chains_cts.txt
+
+scan_shift: $(CHECK_DIR)/final.v
+	$(SCAN_SHIFT_COMMAND) $(CHECK_DIR)/final.v $(CHECK_CHAINS)
 
 # layout stream
 $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def flow/gds.py
@@ -82,12 +86,12 @@ $(FLOW_DIR)/genista_tex_final.png: $(FLOW_DIR)/final.def flow/picture.tcl
 final_picture: $(FLOW_DIR)/genista_tex_final.png
 
 # the project's own checks on the final layout, extracted wires at the slow corner
-final_checks: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.spef $(FLOW_DIR)/final.v
-	DEF=$(FLOW_DIR)/final.def SPEF=$(FLOW_DIR)/final.spef openroad -no_init -no_splash -exit scripts/clock_tree.tcl \
-	  > $(FLOW_DIR)/final_clock_tree.log 2>&1; status=$$?; tail -n 2 $(FLOW_DIR)/final_clock_tree.log; exit $$status
-	DEF=$(FLOW_DIR)/final.def SPEF=$(FLOW_DIR)/final.spef openroad -no_init -no_splash -exit scripts/trf_timing.tcl \
-	  > $(FLOW_DIR)/final_trf_timing.log 2>&1; status=$$?; tail -n 3 $(FLOW_DIR)/final_trf_timing.log; exit $$status
-	python3 scripts/check_cells.py $(FLOW_DIR)/final.v
+final_checks: $(CHECK_DIR)/final.def $(CHECK_DIR)/final.spef $(CHECK_DIR)/final.v
+	DEF=$(CHECK_DIR)/final.def SPEF=$(CHECK_DIR)/final.spef openroad -no_init -no_splash -exit scripts/clock_tree.tcl \
+	  > $(CHECK_DIR)/final_clock_tree.log 2>&1; status=$$?; tail -n 2 $(CHECK_DIR)/final_clock_tree.log; exit $$status
+	DEF=$(CHECK_DIR)/final.def SPEF=$(CHECK_DIR)/final.spef openroad -no_init -no_splash -exit scripts/trf_timing.tcl \
+	  > $(CHECK_DIR)/final_trf_timing.log 2>&1; status=$$?; tail -n 3 $(CHECK_DIR)/final_trf_timing.log; exit $$status
+	python3 scripts/check_cells.py $(CHECK_DIR)/final.v
 	python3 scripts/check_floorplan.py $(FLOW_DIR)/3_place.def
 
 # hold buffers of the final layout by stage, kind of path, cause and unit, both modes with extracted wires

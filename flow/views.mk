@@ -1,26 +1,31 @@
+# the hand-off views come from the layout of release 1.1, the release's with the invalidate ECO
 VIEWS_DIR := build/views
-VIEW_INPUTS := $(FLOW_DIR)/9_eco_shift.odb $(FLOW_DIR)/final.spef flow/settings.tcl $(SDC_FILES)
+LAYOUT_DIR := build/eco
+LAYOUT_ODB := $(LAYOUT_DIR)/final.odb
+LAYOUT_CHAINS := $(LAYOUT_DIR)/scan_chains.txt
+LAYOUT_FILES := LAYOUT_ODB=$(LAYOUT_ODB) LAYOUT_SPEF=$(LAYOUT_DIR)/final.spef
+VIEW_INPUTS := $(LAYOUT_ODB) $(LAYOUT_DIR)/final.spef flow/settings.tcl $(SDC_FILES)
 VIEWS := $(addprefix $(VIEWS_DIR)/genista_tex., ss.lib ff.lib lef func.sdc shift.sdc v spef gds scan_chains.txt)
 
 .PHONY: views views_readback
 
 # timing models, one corner a session
 $(VIEWS_DIR)/genista_tex.%.lib: $(VIEW_INPUTS) flow/views_liberty.tcl
-	$(call backend_stage,views_$*,VIEW_CORNER=$* VIEWS_DIR=$(VIEWS_DIR) $(BACKEND_COMMAND),flow/views_liberty.tcl)
+	$(call backend_stage,views_$*,VIEW_CORNER=$* VIEWS_DIR=$(VIEWS_DIR) $(LAYOUT_FILES) $(BACKEND_COMMAND),flow/views_liberty.tcl)
 
 # abstract
-$(VIEWS_DIR)/genista_tex.lef: $(FLOW_DIR)/9_eco_shift.odb flow/settings.tcl flow/views_lef.tcl
-	$(call backend_stage,views_lef,VIEWS_DIR=$(VIEWS_DIR) $(BACKEND_COMMAND),flow/views_lef.tcl)
+$(VIEWS_DIR)/genista_tex.lef: $(LAYOUT_ODB) flow/settings.tcl flow/views_lef.tcl
+	$(call backend_stage,views_lef,VIEWS_DIR=$(VIEWS_DIR) $(LAYOUT_FILES) $(BACKEND_COMMAND),flow/views_lef.tcl)
 
 # constraints by mode
 $(VIEWS_DIR)/genista_tex.%.sdc: $(VIEW_INPUTS) flow/views_sdc.tcl
-	$(call backend_stage,views_$*,VIEW_MODE=$* VIEWS_DIR=$(VIEWS_DIR) $(BACKEND_COMMAND),flow/views_sdc.tcl)
+	$(call backend_stage,views_$*,VIEW_MODE=$* VIEWS_DIR=$(VIEWS_DIR) $(LAYOUT_FILES) $(BACKEND_COMMAND),flow/views_sdc.tcl)
 
 # scan netlist, parasitics, layout and chain order
-$(VIEWS_DIR)/genista_tex.v: $(FLOW_DIR)/final.v
-$(VIEWS_DIR)/genista_tex.spef: $(FLOW_DIR)/final.spef
-$(VIEWS_DIR)/genista_tex.gds: $(FLOW_DIR)/final.gds
-$(VIEWS_DIR)/genista_tex.scan_chains.txt: $(FLOW_DIR)/scan_chains_cts.txt
+$(VIEWS_DIR)/genista_tex.v: $(LAYOUT_DIR)/final.v
+$(VIEWS_DIR)/genista_tex.spef: $(LAYOUT_DIR)/final.spef
+$(VIEWS_DIR)/genista_tex.gds: $(LAYOUT_DIR)/final.gds
+$(VIEWS_DIR)/genista_tex.scan_chains.txt: $(LAYOUT_CHAINS)
 $(VIEWS_DIR)/genista_tex.v $(VIEWS_DIR)/genista_tex.spef $(VIEWS_DIR)/genista_tex.gds $(VIEWS_DIR)/genista_tex.scan_chains.txt:
 	@mkdir -p $(VIEWS_DIR)
 	cp $< $@
@@ -30,7 +35,7 @@ views: $(VIEWS)
 # views read back as the GPU top reads them
 READBACK_DIR := build/views_check
 VIEW := $(VIEWS_DIR)/genista_tex
-FINAL_LAYOUT := $(FLOW_DIR)/final.def $(FLOW_DIR)/final.spef
+FINAL_LAYOUT := $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.spef
 # a model may differ from the flat block under the top's constraints by the hold uncertainty,
 # and the netlist, parasitics and constraints views, which copy the block's, by rounding only
 MODEL_TOLERANCE_PS := 10
@@ -46,13 +51,13 @@ endef
 
 # the flat block, with its own constraints and with the top's
 $(READBACK_DIR)/block.%.txt: $(FINAL_LAYOUT) $(SDC_FILES) flow/settings.tcl scripts/views_timing.tcl
-	$(call timing_session,$@,VIEW_SOURCE=block VIEW_CORNER=$* DEF=$(FLOW_DIR)/final.def SPEF=$(FLOW_DIR)/final.spef SDC=constraints/func.sdc)
+	$(call timing_session,$@,VIEW_SOURCE=block VIEW_CORNER=$* DEF=$(LAYOUT_DIR)/final.def SPEF=$(LAYOUT_DIR)/final.spef SDC=constraints/func.sdc)
 
 $(READBACK_DIR)/block_shift.ss.txt: $(FINAL_LAYOUT) $(SDC_FILES) flow/settings.tcl scripts/views_timing.tcl
-	$(call timing_session,$@,VIEW_SOURCE=block VIEW_CORNER=ss VIEW_MODE=shift DEF=$(FLOW_DIR)/final.def SPEF=$(FLOW_DIR)/final.spef SDC=constraints/shift.sdc)
+	$(call timing_session,$@,VIEW_SOURCE=block VIEW_CORNER=ss VIEW_MODE=shift DEF=$(LAYOUT_DIR)/final.def SPEF=$(LAYOUT_DIR)/final.spef SDC=constraints/shift.sdc)
 
 $(READBACK_DIR)/flat.%.txt: $(READBACK_DIR)/block.%.txt $(FINAL_LAYOUT) constraints/common.sdc scripts/views_timing.tcl
-	$(call timing_session,$@,VIEW_SOURCE=flat VIEW_CORNER=$* DEF=$(FLOW_DIR)/final.def SPEF=$(FLOW_DIR)/final.spef BLOCK_FIGURES=$<)
+	$(call timing_session,$@,VIEW_SOURCE=flat VIEW_CORNER=$* DEF=$(LAYOUT_DIR)/final.def SPEF=$(LAYOUT_DIR)/final.spef BLOCK_FIGURES=$<)
 
 # the wrapper of the top, written once the port lists of the views agree
 $(READBACK_DIR)/genista_tex_wrapper.v: $(VIEW).lef $(VIEW).v $(VIEW).ss.lib $(VIEW).ff.lib scripts/check_views.py

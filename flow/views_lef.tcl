@@ -5,7 +5,7 @@ foreach lef $cell_lefs {
   read_lef $lef
 }
 read_lef $sram_lef
-read_db $build_dir/9_eco_shift.odb
+read_db $::env(LAYOUT_ODB)
 
 set views_dir $::env(VIEWS_DIR)
 file mkdir $views_dir

@@ -14,8 +14,8 @@ foreach library $slow_libraries {
 read_liberty $driver_library
 read_liberty $sram_library
 
-read_db $build_dir/9_eco_shift.odb
-read_spef $build_dir/final.spef
+read_db $::env(LAYOUT_ODB)
+read_spef $::env(LAYOUT_SPEF)
 set ::clock_tree_built 1
 
 set mode $::env(VIEW_MODE)

@@ -1,0 +1,51 @@
+source flow/settings.tcl
+source flow/backend_setup.tcl
+source eco/region.tcl
+
+set eco_dir build/eco
+read_db $eco_dir/3_repair.odb
+set ::clock_tree_built 1
+read_sdc constraints/shift.sdc
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+set block [ord::get_db_block]
+
+# the release's extracted wires, and placement estimates for the new nets, which the release's
+# parasitics do not have and which would otherwise be timed without wires
+estimate_parasitics -placement
+read_spef -corner slow $build_dir/final.spef
+read_spef -corner fast $build_dir/final.spef
+report_worst_slack -min -digits 1
+
+set before [placement_of_cells]
+
+# repair in the changed region
+# cells that stand are locked, so that only new and resized cells move in legalization, and nets
+# outside the region are held, because the hold repair would otherwise also pad endpoints all over
+# the block that meet hold narrowly and that the change does not reach
+set standing {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend standing [$inst getName]
+  }
+}
+set held [hold_outside [changed_nets {patch place repair}]]
+global_route -start_incremental
+set hold_margin 2
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+release_held $held
+foreach name $standing {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+destroy_changed_wires $before [changed_nets {patch place repair}] shift
+global_route -end_incremental
+
+report_worst_slack -min -digits 1
+
+write_db $eco_dir/3_shift.odb
