@@ -49,20 +49,32 @@ model:
 ECO_SIGNOFF_CONFIG := signoff/genista_tex_eco.toml
 ECO_CHECKS := CHECK_DIR=$(ECO_DIR) CHECK_CHAINS=$(ECO_DIR)/scan_chains.txt
 
+# the two sign-offs run side by side with seven jobs each, since their longest checks take an hour.
+# release 1.0's figures are compared with those recorded for it, and release 1.1 records its own
+SIDE_CORES := 7
+
 signoff: gds views
 	@status=0; \
 	$(MAKE) final_checks || status=1; \
 	$(MAKE) scan_shift || status=1; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --record || status=1; \
 	$(MAKE) final_checks $(ECO_CHECKS) || status=1; \
 	$(MAKE) scan_shift $(ECO_CHECKS) || status=1; \
-	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --record || status=1; \
+	mkdir -p build/signoff; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIDE_CORES) > build/signoff/release_1.0.log 2>&1 & base=$$!; \
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIDE_CORES) --record > build/signoff/release_1.1.log 2>&1 & eco=$$!; \
+	wait $$base || status=1; \
+	wait $$eco || status=1; \
+	tail -n 40 build/signoff/release_1.0.log build/signoff/release_1.1.log; \
 	if [ $$status -ne 0 ]; then echo "MAKE SIGNOFF FAIL"; else echo "MAKE SIGNOFF PASS"; fi; \
 	exit $$status
 
 # release bars on both signed-off layouts
 release: gds views
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --release --out build/signoff/release || status=1; \
-	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --release --out build/signoff/release_eco || status=1; \
+	mkdir -p build/signoff; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIDE_CORES) --release --out build/signoff/release > build/signoff/release.log 2>&1 & base=$$!; \
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIDE_CORES) --release --out build/signoff/release_eco > build/signoff/release_eco.log 2>&1 & eco=$$!; \
+	wait $$base || status=1; \
+	wait $$eco || status=1; \
+	tail -n 40 build/signoff/release.log build/signoff/release_eco.log; \
 	exit $$status

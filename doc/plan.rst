@@ -321,9 +321,10 @@ the ungated ``clk``, so the clear is written in an idle unit, in which every
 activity-gated stage is stopped. The equivalence proof of the ECO netlist
 compares each register's clock with that of the synthesized netlist.
 
-The one-cycle loop of the tag stage (compare, pick, tag write) gains no gate:
-the clear masks the stored valid bits ahead of the OR with the new
-allocations, and the invalidate register sits beside the tag array. The
+The one-cycle loop of the tag stage (compare, pick, tag write) gains no
+stage. The clear masks the stored valid bits ahead of the OR with the new
+allocations, so in the mapped netlist it widens the last gate before each
+valid bit (an AO32 in place of an AO21), which cost the loop 45 ps at SS. The
 refusal uses the registered busy flag, so no path from the units' busy
 signals reaches the tag array in the same cycle.
 
