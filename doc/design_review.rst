@@ -281,3 +281,100 @@ RTL, and the bench runs below pass on it at ``TRF_DEPTH`` 3, 4, 5 and 6.
      - Pass two recognises its pass one by entry and generation.
      - bench ``test=hazards`` case 1
      - passes
+
+Cache invalidate
+----------------
+
+The invalidate of release 1.1 changed the architecture, so its rule and the
+changed plan went to a reviewer who had only the requirements and the plan.
+The findings and their fixes are below, numbered on from the first review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 28 18 12
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R27
+     - An idle unit has its activity-gated stages stopped. If the invalidate
+       register or the valid bits sat behind such a gate, an accepted write
+       would end without error and clear nothing, and a later quad would hit
+       a stale tile.
+     - serious
+     - The plan states that the invalidate register, the busy flag and the
+       valid bits are clocked by the ungated ``clk``, and that the ECO joins
+       the new register to an ungated leaf.
+     - equivalence of the ECO netlist, which compares each register's clock;
+       bench ``invalidate_idle``
+     - passes: equivalence (r21), bench on the patched copy; fails on a copy without the clear
+   * - R28
+     - "Every later quad misses on every tile that was present" is wrong for
+       a second quad on a refetched tile, which finds it pending or present.
+     - moderate
+     - The interface says the first look-up of each tile misses and
+       refetches, and later look-ups count as usual.
+     - bench ``invalidate_idle``
+     - passes
+   * - R29
+     - An invalidate in the first APB cycle after a core reset ends while the
+       APB side still sees the core in reset, so it ends at once with
+       ``apb_pslverr``, not accepted as the row said.
+     - moderate
+     - The row now gives both phases: refused at once while the core is
+       seen in reset, then judged by ``STATUS.busy``.
+     - bench ``invalidate_after_reset``
+     - passes
+   * - R30
+     - A stray fill beat held in the fill register in the cycle before would
+       make the unit busy, against the row that says the write is accepted.
+     - moderate
+     - No fix to the rule: a beat that no tile awaits is dropped as it is
+       taken and never fills the register. The interface now says so.
+     - bench ``invalidate_same_cycle`` (beats with no request outstanding
+       around the acting cycle)
+     - passes
+   * - R31
+     - The cycle in which the core acts on the write is not visible at any
+       port, so a quad accepted during the APB transfer has no stated
+       outcome.
+     - moderate
+     - The interface states that the order is free for quads accepted while
+       the write is in flight, and gives the busy flag's timing exactly.
+     - bench ``invalidate_same_cycle`` and ``invalidate_traffic``
+     - passes
+   * - R32
+     - Adding the register to a longer chain leaves chains two flops apart.
+     - minor
+     - The register is stitched into one of the shorter chains.
+     - ``make scan_shift`` and the floorplan check on the ECO layout
+     - passes (r21)
+   * - R33
+     - A write abandoned by an APB reset has an unknown effect, and the
+       software sequence did not say to repeat it.
+     - minor
+     - The sequence repeats such a write; a repeated invalidate is
+       harmless. The ID register is not changed, because the ECO keeps every
+       register but the invalidate path, and the integrator knows the
+       release it places.
+     - bench ``invalidate_apb_reset``
+     - passes
+   * - R34
+     - Release 1.0 ignored bit 1, so a driver that wrote 0xFFFF_FFFF to
+       clear the counters now also invalidates, and is refused while busy.
+     - minor
+     - The interface requires bits 2 to 31 to be written as 0 and states
+       the change.
+     - bench ``test=registers`` on the patched copy
+     - passes
+   * - R35
+     - The plan and the interface named the busy flag's cycle differently,
+       and the safety argument's invariant was not stated.
+     - minor
+     - Both documents refer to the registered flag as read in the acting
+       cycle, and the plan states the invariant.
+     - protocol models (invalidate model, message model)
+     - passes, no error found

@@ -519,16 +519,19 @@ reallocated-slot check fail on a bad design.
    * - case
      - what the model found
      - what the specification says
+     - bench test (patched copy)
    * - no refusal
      - 7 cycles: a quad accepted in cycle 1 is in TA when the core acts on the
        write in cycle 6, and its look-up at TG in cycle 7 meets the clear
      - the write is refused, because ``STATUS.busy`` was 1 in cycle 5
+     - invalidate_in_flight, invalidate_same_cycle (hits across the acting cycle)
    * - no refusal, look-up check removed
      - 8 cycles: the first quad allocates a tile at TG in cycle 7, when the
        core acts on the write, and the clear in cycle 8 drops the tile while
        the quad holds it and its fill is outstanding
      - the write is refused, and the fill and the waiting quad go on as if
        no write had been made
+     - invalidate_pending, invalidate_same_cycle (misses across the acting cycle)
    * - no refusal, drop check removed
      - 12 cycles: a beat is taken for a pending slot in cycle 8, the core acts
        on the write in cycle 10 while the fill bubble is at TA, the clear in
@@ -536,12 +539,14 @@ reallocated-slot check fail on a bad design.
        into the invalid slot
      - a fill beat for a requested tile in the cycle in which the core acts
        implies ``STATUS.busy`` in the cycle before, so the write is refused
+     - invalidate_pending (part of the beats returned), invalidate_same_cycle (fill beats across the acting cycle)
    * - no refusal, fill checks removed
      - 11 cycles: a quad misses in cycle 7, the core acts on the write in
        cycle 8, the clear drops the pending tile in cycle 9, the beat that
        returns in cycle 10 finds no pending slot and is dropped, and the quad
        then waits forever
      - the write is refused, and every accepted quad returns
+     - invalidate_pending
    * - clear removed
      - 38 cycles: a tile is filled in cycle 12 and both quads return, a
        render follows, and a write accepted in cycle 31, the cycle of a new
@@ -549,11 +554,13 @@ reallocated-slot check fail on a bad design.
        at TG in cycle 36 and reads it at SA in cycle 38
      - the quad accepted in the cycle in which the core acts on the write
        misses on every tile present before it and fetches it again
+     - invalidate_idle, invalidate_same_cycle (a quad accepted in the acting cycle)
    * - victim pick ignores pending tiles
      - 12 cycles: a window that misses on two tiles in cycle 10 evicts a
        pending tile whose beat was taken in cycle 8, and the beat is written
        at SA in cycle 12 into the reallocated slot
      - a tile with outstanding requests is never evicted
+     - no invalidate test; the eviction rule is release 1.0's and its bench runs on the patched copy
 
 The message model was also run with three faults: a refusal returned as
 OKAY, a refused write that still takes effect, and a busy flag that holds its

@@ -101,6 +101,61 @@ class HandCheckedTest(unittest.TestCase):
         self.assertEqual(ref.sample(ref.Memory(0), desc, request)[0], 0xFF4000E0)
 
 
+class InvalidateTest(unittest.TestCase):
+
+    def setUp(self):
+        self.memory = ref.Memory(0x3C1D_5E77)
+        self.cache = ref.Cache(self.memory)
+        self.desc = ref.Descriptor(0x200, 0, 0, 4, 4)
+        self.request = ref.Request(pixels=[(ref.fixed(2.5), ref.fixed(3.25)), (ref.fixed(3.5), ref.fixed(3.25)),
+                                           (ref.fixed(2.5), ref.fixed(4.25)), (ref.fixed(3.5), ref.fixed(4.25))])
+        self.old = self.cache.sample_alone(self.desc, self.request)
+
+    def render(self):
+        tile = self.desc.base
+        self.memory.write_tile(tile, [texel ^ 0x00FF00FF for texel in self.memory.tile(tile)])
+        return ref.sample(self.memory, self.desc, self.request)
+
+    def test_old_contents_until_invalidate(self):
+        new = self.render()
+        self.assertNotEqual(new, self.old)
+        self.assertEqual(self.cache.sample_alone(self.desc, self.request), self.old)
+        self.assertFalse(ref.write_control(self.cache, ref.CONTROL_INVALIDATE, busy=False))
+        self.assertEqual(self.cache.sample_alone(self.desc, self.request), new)
+
+    def test_evicted_tile_reads_new_contents(self):
+        new = self.render()
+        self.cache.evict(self.desc.base)
+        self.assertEqual(self.cache.sample_alone(self.desc, self.request), new)
+
+    def test_counts_after_invalidate(self):
+        self.assertEqual((self.cache.hits, self.cache.misses), (1, 1))
+        self.cache.sample_alone(self.desc, self.request)
+        self.assertFalse(ref.write_control(self.cache, ref.CONTROL_INVALIDATE, busy=False))
+        self.assertEqual((self.cache.hits, self.cache.misses), (2, 1))
+        self.cache.sample_alone(self.desc, self.request)
+        self.assertEqual((self.cache.hits, self.cache.misses), (3, 2))
+
+    def test_refused_while_busy(self):
+        self.render()
+        self.assertTrue(ref.write_control(self.cache, ref.CONTROL_CLEAR | ref.CONTROL_INVALIDATE, busy=True))
+        self.assertEqual((self.cache.hits, self.cache.misses), (1, 1))
+        self.assertEqual(self.cache.sample_alone(self.desc, self.request), self.old)
+
+    def test_both_bits_accepted(self):
+        new = self.render()
+        self.assertFalse(ref.write_control(self.cache, ref.CONTROL_CLEAR | ref.CONTROL_INVALIDATE, busy=False))
+        self.assertEqual((self.cache.hits, self.cache.misses), (0, 0))
+        self.assertEqual(self.cache.sample_alone(self.desc, self.request), new)
+        self.assertEqual((self.cache.hits, self.cache.misses), (1, 1))
+
+    def test_clear_alone_while_busy(self):
+        self.render()
+        self.assertFalse(ref.write_control(self.cache, ref.CONTROL_CLEAR, busy=True))
+        self.assertEqual((self.cache.hits, self.cache.misses), (0, 0))
+        self.assertEqual(self.cache.sample_alone(self.desc, self.request), self.old)
+
+
 class VectorTest(unittest.TestCase):
 
     def test_files_agree(self):

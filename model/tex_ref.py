@@ -270,3 +270,60 @@ def sample(memory, desc, request):
         else:
             results.append(colors[0])
     return results
+
+
+# cache contents and the invalidate (release 1.1)
+
+class Cache:
+    """Tiles of the L1, each with the texels it was filled with.
+
+    Reads through the cache see a tile as the L2 held it when it was filled. A tile that is evicted
+    and filled again reads the L2 as it is then, so until an invalidate, a tile that a render pass
+    has rewritten in the L2 may read either way.
+    """
+
+    def __init__(self, memory):
+        self.memory = memory
+        self.tiles = {}
+        self.hits = 0
+        self.misses = 0
+
+    def texel(self, tile, index):
+        tile &= TILE_MASK
+        if tile not in self.tiles:
+            self.tiles[tile] = self.memory.tile(tile)
+        return self.tiles[tile][index]
+
+    def sample_alone(self, desc, request):
+        """A quad alone whose footprint fits one window: every tile it reads is looked up once, and
+        once more on the replay if it missed."""
+        for tile in sorted(quad_tiles(desc, request)):
+            if tile in self.tiles:
+                self.hits = (self.hits + 1) & MASK32
+            else:
+                self.misses = (self.misses + 1) & MASK32
+                self.hits = (self.hits + 1) & MASK32
+        return sample(self, desc, request)
+
+    def evict(self, tile):
+        self.tiles.pop(tile & TILE_MASK, None)
+
+    def invalidate(self):
+        self.tiles.clear()
+
+
+CONTROL_CLEAR = 0x1
+CONTROL_INVALIDATE = 0x2
+
+
+def write_control(cache, value, busy):
+    """CONTROL write acted on by the core, with STATUS.busy as it was in the cycle before. Returns
+    PSLVERR. A write with bit 1 set is refused while busy and then has no effect, bit 0 included."""
+    if value & CONTROL_INVALIDATE and busy:
+        return True
+    if value & CONTROL_CLEAR:
+        cache.hits = 0
+        cache.misses = 0
+    if value & CONTROL_INVALIDATE:
+        cache.invalidate()
+    return False
