@@ -378,3 +378,16 @@ The findings and their fixes are below, numbered on from the first review.
        cycle, and the plan states the invariant.
      - protocol models (invalidate model, message model)
      - passes, no error found
+   * - R36
+     - Found by the testbench of release 1.1, not by the review: an APB
+       reset 0.31 ns after the setup edge of a write, before any ``clk``
+       edge, still let the core act on it, against the rule that a transfer
+       the core had not acted on is never acted on. The APB slave and the
+       crossing are those of release 1.0.
+     - moderate
+     - The interface states that the core may act once on an abandoned
+       transfer and that software treats its effect as unknown. The RTL is
+       unchanged.
+     - bench ``invalidate_apb_reset`` (order and consistency of the
+       outcomes, not the window)
+     - listed weakness

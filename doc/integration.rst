@@ -7,10 +7,12 @@ SPEF, SDC by mode and Liberty views at SS and FF, which ``make views`` writes
 into build/views. ``make views_readback`` reads them back as the top does and
 compares them with each other and with the flat block.
 
-Figures on this page come from the final layout of run r19 (commit ff7c95f,
-``make signoff``) and from its views read back with ``make views_readback``,
-unless another run is named. Figures that rest on the
-typical-only SRAM view are marked as estimates.
+Figures on this page are those of release 1.1, which is release 1.0 with the
+cache invalidate added by an ECO on its routed database. They come from the
+layout of release 1.1 (runs r21 and r22) and from its views read back with
+``make views_readback``, unless another run is named. A figure marked r19 was
+measured on release 1.0 and has not been measured again on release 1.1.
+Figures that rest on the typical-only SRAM view are marked as estimates.
 
 Outline and pins
 ----------------
@@ -78,8 +80,8 @@ M1 to M7 only, and M8 and M9 over the block carry power only.
      - 92.4%
      - 74.5%
      - 75.0%
-     - 63.9%
-     - 63.7%
+     - 64.1%
+     - 63.8%
      - 52.7%
      - 17.5%
      - 19.3%
@@ -119,7 +121,7 @@ orientation of each copy.
 
 The static IR drop limit is 3% per rail for the whole path from the supply to
 the cells, so the drops of the block and of the levels above it add. The
-block's own drop was measured by the sign-off command in run r19, with each
+block's own drop was measured by the sign-off command in run r21, with each
 SRAM taken at 3 mW, so its figures are estimates.
 
 .. list-table::
@@ -151,9 +153,10 @@ The top balances its own tree to the ``clk`` pin of each copy with the
 insertion delay of the block. The Liberty views give it from the pin, without
 the OCV derate. The flat block's figures below count from the clock edge at the
 BUFx2_ASAP7_75t_R that the constraints put on the pin, with the 5% OCV derate,
-and use the same measure as ``scripts/clock_tree.tcl``, which gave 302.9 ps of
-insertion and 49.9 ps of skew at SS on the same layout. The SRAM clock pins
-are counted with the registers.
+and use the same measure as ``scripts/clock_tree.tcl``. The clock report of
+``make port_slack`` counts the same way and gave 303.0 ps of insertion and
+49.7 ps of skew at SS on the same layout, 0.1 ps above the latest arrival in
+the table. The SRAM clock pins are counted with the registers.
 
 .. list-table::
    :header-rows: 1
@@ -165,30 +168,31 @@ are counted with the registers.
      - 302.9 ps
      - 187.5 ps
    * - earliest arrival at a register, early
-     - 215.1 ps
-     - 134.4 ps
+     - 215.2 ps
+     - 134.5 ps
    * - arrival at the reference register, early and late
-     - 235.4 and 272.9 ps
-     - 146.7 and 168.9 ps
+     - 235.3 and 273.1 ps
+     - 146.1 and 169.5 ps
    * - ``max_clock_tree_path`` of the Liberty view, 40 ps slew at the pin
-     - 266.0 ps
+     - 266.1 ps
      - 170.3 ps
    * - ``min_clock_tree_path`` of the Liberty view, 40 ps slew at the pin
-     - 205.9 ps
-     - 133.9 ps
+     - 206.2 ps
+     - 134.1 ps
 
 The SRAM clock pins hang on the same tree. Each macro's clock buffer stands
 beside its pin, on the branch level where the macro's clock comes no later
-than the mean clock of the registers that write it. The eight SRAM clock pins
-arrive between 255.9 and 285.5 ps (late, SS), inside the spread of the
-registers, whose earliest clock pin arrives at 253.0 ps. Their arrivals rest
-on the SRAM's typical-only view and are estimates.
+than the mean clock of the registers that write it. In run r19 the eight SRAM
+clock pins arrived between 255.9 and 285.5 ps (late, SS), inside the spread
+of the registers, whose earliest clock pin arrived at 253.0 ps. These arrivals
+rest on the SRAM's typical-only view and are estimates.
 
 Twelve buffers lie between the ``apb_pclk`` pin and the root of its tree.
 They bring the mean arrival of the ``apb_pclk`` registers to within 17.3 ps
-of that of ``clk`` (291.1 against 273.8 ps, late at SS), because shift mode
-pulses both clocks in phase. ``apb_pclk`` reaches its reference register at
-251.9 and 291.2 ps (early and late) at SS, and 143.2 and 163.6 ps at FF.
+of that of ``clk`` in run r19 (291.1 against 273.8 ps, late at SS), because
+shift mode pulses both clocks in phase. ``apb_pclk`` reaches its reference
+register at 251.9 and 291.2 ps (early and late) at SS, and 143.2 and
+163.6 ps at FF.
 
 Port budgets
 ------------
@@ -229,9 +233,9 @@ hold check.
 A budget counts from the clock arrival at the block's reference register,
 which the constraints pick nearest the mean arrival of the registers. Seen
 from the top, an ``sc_*`` input must therefore be stable 375 ps plus the
-reference register's late arrival after the ``clk`` edge (647.9 ps at SS), and
+reference register's late arrival after the ``clk`` edge (648.1 ps at SS), and
 an ``sc_*`` output is valid 375 ps minus its early arrival before the next
-edge (139.6 ps at SS). The Liberty views carry the block's internal clock
+edge (139.7 ps at SS). The Liberty views carry the block's internal clock
 arrivals in their arcs, so a top that times the copies with them sets no
 clock latency for the block.
 
@@ -248,29 +252,29 @@ flat block gives them with its own constraints. Setup is at SS and hold at FF.
      - Input hold
      - Output hold
    * - ``sc_req``
-     - +117.3 (+116.4) ps
-     - +120.0 (+137.5) ps
-     - +18.2 (+17.7) ps
-     - +60.4 (+70.3) ps
+     - +117.2 (+116.2) ps
+     - +130.6 (+148.1) ps
+     - +17.7 (+17.2) ps
+     - +59.8 (+67.0) ps
    * - ``sc_res``
-     - +98.8 (+97.8) ps
-     - +92.3 (+109.7) ps
-     - +22.9 (+22.4) ps
-     - +18.3 (+25.5) ps
+     - +98.6 (+97.6) ps
+     - +103.1 (+120.3) ps
+     - +22.4 (+21.9) ps
+     - +17.7 (+24.9) ps
    * - ``l2_req``
-     - +81.0 (+80.0) ps
-     - +31.2 (+48.7) ps
-     - +27.2 (+26.7) ps
-     - +24.8 (+32.0) ps
+     - +81.1 (+80.1) ps
+     - +41.9 (+59.1) ps
+     - +26.6 (+26.1) ps
+     - +24.3 (+31.5) ps
    * - ``l2_fill``
      - +75.4 (+74.4) ps
-     - +33.7 (+51.2) ps
-     - +18.9 (+18.4) ps
-     - +59.6 (+66.8) ps
+     - +44.4 (+61.6) ps
+     - +18.3 (+17.8) ps
+     - +59.2 (+66.4) ps
    * - ``apb``
-     - +1898.6 (+1898.2) ps
+     - +1898.7 (+1898.3) ps
      - +2194.3 (+2229.2) ps
-     - +10.4 (+10.3) ps
+     - +10.4 (+10.2) ps
      - +21.5 (+39.4) ps
 
 Inputs agree within 1.4 ps. Outputs have up to 35.3 ps less slack at SS and
@@ -279,10 +283,10 @@ part of its tree that the reference register shares with the launching
 register (clock reconvergence pessimism removal), which a top cannot see. The
 ``apb_*`` outputs lose the most, because their launching registers share the
 whole ``apb_pclk`` delay line and root buffer with the reference register. The
-``clk`` outputs lose up to 17.5 ps at SS and 9.9 ps at FF. The flat block
+``clk`` outputs lose up to 17.5 ps at SS and 7.8 ps at FF. The flat block
 timed with the top's constraints agrees with the views within 1.4 ps at SS
-and 0.6 ps at FF. No port path passes through an SRAM, so none of
-these figures rests on the SRAM view.
+and 0.6 ps at FF. No port path passed through an SRAM when this was checked
+on release 1.0 (run r19), so none of these figures rests on the SRAM view.
 
 Liberty views
 -------------
@@ -299,8 +303,9 @@ so ``flow/views_liberty.tcl`` scales their delay tables by the late derate,
 and those of the early groups (the groups with an ``sdf_cond``) by the early
 one. A top that applies its own OCV derate must therefore leave the
 ``genista_tex`` cell out of it. With the scaling taken out of the final views
-again, they give output slacks up to 31.8 ps better at SS and 18.2 ps better
-at FF than the flat block under the same constraints.
+of release 1.0 again (run r19), they gave output slacks up to 31.8 ps better
+at SS and 18.2 ps better at FF than the flat block under the same
+constraints.
 
 Resets
 ------
@@ -400,10 +405,14 @@ after a chain of odd length.
      - 1716
      - ``clk``
      - as shifted in
-   * - 5 and 6
+   * - 5
      - 1715
      - ``clk``
      - inverted
+   * - 6
+     - 1716 (with ``u_apb.u_registers.invalidate``)
+     - ``clk``
+     - as shifted in
    * - 7
      - 1715 (85 and 1630)
      - ``apb_pclk``, then ``clk``
@@ -411,7 +420,9 @@ after a chain of odd length.
 
 The chains were stitched by location after global placement, and the flops
 under each clock gate or in each tile were ordered again by clock leaf once
-the clock tree was built. The chain order file
+the clock tree was built. The ECO of release 1.1 put the invalidate register
+into chain 6, between two flops beside it, so chain 6 now has 1716 flops and
+its data leave ``scan_out[6]`` as shifted in. The chain order file
 (``genista_tex.scan_chains.txt``) holds that final order. It lists each
 chain's flops from ``scan_in`` to ``scan_out`` with the polarity of the data at
 each.
@@ -423,7 +434,7 @@ The ``fakeram7_128x64`` has a typical-only timing view, which both Liberty
 corners use, with a 10% derate in place of the 5% on other cells. Every
 figure that depends on it is an estimate: the block's internal paths into and
 out of the SRAMs, and the arrivals at their clock pins. No arc of the Liberty
-views crosses an SRAM.
+views of release 1.0 crossed an SRAM (run r19).
 
 Read-back of the views
 ----------------------
@@ -448,7 +459,7 @@ Read-back of the views
        buffers, for its flops in order, the lockup latch, its length and the
        data polarity at every flop and at ``scan_out``. Every scan flop must be
        in a chain and every scan enable driven from ``scan_en``.
-     - agree: 8 chains, 13,725 scan flops
+     - agree: 8 chains, 13,726 scan flops
    * - Liberty views, each at its own corner, in a wrapper with the LEF
      - worst setup and hold slack of the 20 port-path groups, against the
        flat block with the same constraints (at most 10 ps apart)

@@ -450,8 +450,12 @@ APB reset (``apb_presetn``):
 * only the APB side of the crossing is reset; descriptors, counters and the
   texture traffic are untouched;
 * ``apb_pready`` and ``apb_pslverr`` are low while the APB domain is in reset;
-* a transfer in progress is abandoned; if the core domain has not yet acted on
-  it, it never does.
+* a transfer in progress is abandoned and gets no response. The core may
+  still act on it once, because its request is launched towards the core
+  domain at the setup edge: in one testbench run a reset 0.31 ns after the
+  setup edge, before any ``clk`` edge, let the write take effect. Software
+  treats the effect of an abandoned write as unknown and repeats it. The
+  core never acts on a transfer whose setup edge comes after the reset.
 
 The first transfer on any port in the first cycle after its reset ends is
 served normally.
@@ -519,8 +523,10 @@ Requests that meet
        every tile in any case, and the write either took effect and ends
        without error or ends with ``apb_pslverr``
    * - APB reset during an invalidate write
-     - the transfer is abandoned; if the core had acted on it, the tiles
-       were dropped, and otherwise it never acts on it
+     - the transfer is abandoned, and whether the tiles were dropped is not
+       known to software, which repeats the write. A reset that falls after
+       the setup edge can still let the core act on the write, as under
+       `Reset of one domain alone`_; both outcomes leave the unit consistent
    * - invalidate in the first cycle after a core reset ends
      - while the APB side still sees the core in reset the write ends at
        once with ``apb_pslverr`` and no effect, as every transfer does; the
