@@ -75,7 +75,7 @@ mended it.
      - 68.8 mW
    * - clock insertion and skew at SS (own check)
      - 302.9 ps, 49.9 ps
-     - 303.0 ps, 49.8 ps
+     - 303.0 ps, 49.7 ps
 
 The patch's size, from the sign-off's frozen check and the ECO's own count:
 
@@ -128,7 +128,7 @@ passed on the views written from it:
 
 ::
 
-   CLOCK TREE PASS: insertion delay 303.0 ps (at most 350), skew 49.8 ps (at most 80), slow corner
+   CLOCK TREE PASS: insertion delay 303.0 ps (at most 350), skew 49.7 ps (at most 80), slow corner
    TRF TIMING PASS: worst setup slack of writes 161.0 ps, reads 468.4 ps, slow corner
    CELLS PASS: SLVT 5.9% of cells (at most 32%), hold buffers 4.25% of cell area (under 8%)
    SCAN SHIFT PASS: 8 chains, 1716+1716+1716+1716+1716+1715+1716+1715 flops, 3432 cycles

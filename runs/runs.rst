@@ -216,3 +216,36 @@ means the run did not reach that stage.
      - 0 judged
      - 10,271 placed
      - r19_signoff_pass.rst
+   * - r20
+     - commits febf681 (r17) and ff7c95f (r19), nothing rebuilt
+     - IR drop traced on the sign-off's outputs of both layouts
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - r20_ir_drop.rst
+   * - r21
+     - commit 69fb8ad, release 1.1 (ECO)
+     - the invalidate ECO to GDS in 165 s; sign-off without the function
+       checks: 22 passed
+     - +74.3
+     - 0
+     - +9.6 (FF)
+     - --
+     - 0 judged
+     - 10,274 placed
+     - r21_invalidate_eco.rst
+   * - r22
+     - commit e8fe219, fresh clone, release 1.1
+     - ``make signoff`` from a fresh clone (82 min): release 1.0 and the ECO
+       rebuilt, SIGNOFF PASS for both (29 passed each), own checks pass on
+       both layouts
+     - +74.3
+     - 0
+     - +9.6 (FF)
+     - 0
+     - 0 judged
+     - 10,274 placed
+     - r22_release_1_1.rst

@@ -20,3 +20,24 @@ genista_tex,synth_cells,53324
 genista_tex,timed_endpoints,56704
 genista_tex,wire_length_um,541804
 genista_tex,workload_hit_rate_pct,98.61
+genista_tex-eco,bench_bilinear_cycles_per_quad,2
+genista_tex-eco,bench_cycles,7731
+genista_tex-eco,bench_hit_latency_cycles,18
+genista_tex-eco,bench_hit_rate_pct,98.61
+genista_tex-eco,bench_trilinear_cycles_per_quad,4
+genista_tex-eco,bench_workload_from_ns,891.3
+genista_tex-eco,bench_workload_to_ns,4821.8
+genista_tex-eco,cell_area_um2,10274.4
+genista_tex-eco,core_area_um2,26056.8
+genista_tex-eco,die_area_um2,27491
+genista_tex-eco,excepted_endpoints,1050
+genista_tex-eco,exceptions,12
+genista_tex-eco,hold_slack_ns,0.009561
+genista_tex-eco,max_delays_ns,0.938
+genista_tex-eco,period_ns,0.938
+genista_tex-eco,power_mw,68.7818
+genista_tex-eco,setup_slack_ns,0.074289
+genista_tex-eco,synth_cells,53057
+genista_tex-eco,timed_endpoints,56708
+genista_tex-eco,wire_length_um,543271
+genista_tex-eco,workload_hit_rate_pct,98.61
