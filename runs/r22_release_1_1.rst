@@ -103,11 +103,22 @@ invalidate's lines. The 86 added crossings are the invalidate's decode and
 the counters' new clear, which read the held APB address and data under the
 listed qualified scheme.
 
-Not done
---------
+Release bars
+------------
 
-The release bars (``--release``) of the ECO configuration did not complete in
-this session. A first attempt ran beside this run in the main checkout and
-was stopped by the kernel for lack of memory, as it was set up to be, so that
-this run went on. The release bars of release 1.0 stand from r19, on the same
-DEF and configuration.
+The release bars of release 1.1 then ran in the main checkout on the same
+layout, with the lock and the recorded figures compared, in 65 minutes alone
+on fourteen jobs. A first attempt beside the fresh-clone run had been stopped
+by the kernel for lack of memory, as it was set up to be, so that the
+fresh-clone run went on.
+
+::
+
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  frozen       7 of 7 items passed, 439 s
+   PASS  faults       12 of 12 items passed, 410 s
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS genista_tex-eco: 31 passed; not applicable: antenna, rebuilt, levels
+
+The release bars of release 1.0 stand from r19, on the same DEF and
+configuration.

@@ -241,7 +241,8 @@ means the run did not reach that stage.
      - commit e8fe219, fresh clone, release 1.1
      - ``make signoff`` from a fresh clone (82 min): release 1.0 and the ECO
        rebuilt, SIGNOFF PASS for both (29 passed each), own checks pass on
-       both layouts
+       both layouts; release bars of release 1.1 in the main checkout:
+       SIGNOFF PASS, 31 passed
      - +74.3
      - 0
      - +9.6 (FF)
