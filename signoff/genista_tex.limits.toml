@@ -86,7 +86,9 @@ top_layer = "M7"
 top_supply_layer = "M9"
 
 [power]
-macro_mw.fakeram7_128x64 = 3.0
+# each SRAM is taken at 3 mW: its own Liberty model gives 3.0 mW on the workload at 1066 MHz,
+# and macro_mw is added to that, so nothing more is added
+macro_mw.fakeram7_128x64 = 0.0
 
 [[goal]]
 figure = "bench_bilinear_cycles_per_quad"
