@@ -1,6 +1,6 @@
-EQCHECK_DIR := build/equivalence
+EQCHECK_DIR := $(BUILD_ROOT)/equivalence
 EQCHECK_INPUTS := $(EQCHECK_DIR)/inputs
-EQCHECK_SOURCES := rtl/tex_pkg.sv $(filter-out rtl/tex_pkg.sv rtl/fakeram7_128x64.sv,$(RTL_FILES))
+EQCHECK_SOURCES := $(RTL_DIR)/tex_pkg.sv $(filter-out $(RTL_DIR)/tex_pkg.sv $(RTL_DIR)/fakeram7_128x64.sv,$(RTL_SOURCES))
 EQCHECK_LIBRARIES = $(shell echo 'source flow/settings.tcl; puts [concat $$slow_libraries $$driver_library $$sram_library]' | tclsh)
 
 .PHONY: equivalence equivalence-inputs
