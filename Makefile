@@ -8,6 +8,7 @@ include tools/backend.mk
 include flow/backend.mk
 include flow/views.mk
 include eco/eco.mk
+include flow/grade.mk
 include scripts/proofs.mk
 include scripts/reports.mk
 

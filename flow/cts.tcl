@@ -144,6 +144,14 @@ proc mean_arrival {pins} {
 
 estimate_parasitics -placement
 set sram_index 0
+# in the grade that bounds it, no macro climbs to a level whose clock comes more than the bound
+# before the latest register clock, since the macro's pin counts in the tree's skew
+if {$sram_skew_bound ne ""} {
+  set latest_arrival 0.0
+  foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
+    set latest_arrival [expr {max($latest_arrival, [get_property $pin arrival_max_rise])}]
+  }
+}
 foreach sram $srams {
   set pin [[$sram findITerm clk] getBBox]
   set nearest ""
@@ -177,9 +185,19 @@ foreach sram $srams {
     estimate_parasitics -placement
     set arrival [get_property $sram_clock arrival_max_rise]
     set upstream [driver_of $feed]
+    if {$sram_skew_bound ne "" && $level > 0 && $arrival < $latest_arrival - $sram_skew_bound} {
+      [$buffer findITerm A] disconnect
+      set feed $lower_feed
+      [$buffer findITerm A] connect $feed
+      estimate_parasitics -placement
+      set arrival [get_property $sram_clock arrival_max_rise]
+      incr level -1
+      break
+    }
     if {$arrival <= $writer_arrival || $upstream eq "" || [string match clock_trunk_* [$upstream getName]]} {
       break
     }
+    set lower_feed $feed
     [$buffer findITerm A] disconnect
     set feed [[$upstream findITerm A] getNet]
     incr level

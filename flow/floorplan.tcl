@@ -91,6 +91,55 @@ source flow/region.tcl
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x $sram_halo -halo_width_y $sram_halo
 
+# rows bordering the fence
+# in the grade that switches this on, a band of rows along the register file fence's north and
+# east edges is kept free of cells, so that the tree's buffers feeding the register file's clock
+# gates are not legalized against the fence, where the drop peaked in release 1.0. The taps in the
+# band stay, so the band is blocked row by row between them.
+if {$fence_row_keepout} {
+  set band [expr {$fence_keepout_rows * $row_height}]
+  set taps {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $tap_cell} {
+      lappend taps [$inst getBBox]
+    }
+  }
+  set blocked 0
+  foreach box [list \
+    [list $trf_left $trf_top [expr {$trf_right + $band}] [expr {$trf_top + $band}]] \
+    [list $trf_right $trf_bottom [expr {$trf_right + $band}] $trf_top]] {
+    lassign $box left bottom right top
+    for {set y $bottom} {$y < $top - 0.001} {set y [expr {$y + $row_height}]} {
+      set row_low [expr {round($y * $dbu)}]
+      set row_high [expr {round(($y + $row_height) * $dbu)}]
+      set cuts {}
+      foreach tap $taps {
+        if {[$tap yMin] < $row_high && [$tap yMax] > $row_low} {
+          lappend cuts [list [$tap xMin] [$tap xMax]]
+        }
+      }
+      set x [expr {round($left * $dbu)}]
+      set end [expr {round($right * $dbu)}]
+      foreach cut [lsort -integer -index 0 $cuts] {
+        lassign $cut cut_low cut_high
+        if {$cut_high <= $x || $cut_low >= $end} {
+          continue
+        }
+        if {$cut_low > $x} {
+          odb::dbBlockage_create $block $x $row_low $cut_low $row_high
+          incr blocked
+        }
+        set x $cut_high
+      }
+      if {$x < $end} {
+        odb::dbBlockage_create $block $x $row_low $end $row_high
+        incr blocked
+      }
+    }
+  }
+  puts [format "trf: rows kept free %.2f um north and east of the fence, %d blockages" $band $blocked]
+}
+
 source flow/power.tcl
 check_power_grid -net $supply_net
 check_power_grid -net $ground_net

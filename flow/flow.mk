@@ -1,12 +1,36 @@
-SYNTH_DIR := build/synth
-FLOW_DIR := build/flow
+# speed grade
+# the 1066 MHz grade of releases 1.0 and 1.1 builds in build/ from rtl/; another grade builds in
+# build/gGRADE/ from a patched copy of the RTL (flow/grade.mk), and flow/settings.tcl reads GRADE
+# to switch the grade's own settings on
+GRADE ?= 1066
+export GRADE
+ifeq ($(GRADE),1066)
+BUILD_ROOT := build
+RTL_DIR := rtl
+else
+BUILD_ROOT := build/g$(GRADE)
+RTL_DIR := $(BUILD_ROOT)/source/rtl
+endif
+
+SYNTH_DIR := $(BUILD_ROOT)/synth
+FLOW_DIR := $(BUILD_ROOT)/flow
 NETLIST := $(SYNTH_DIR)/genista_tex.v
 
-RTL_FILES := $(sort $(wildcard rtl/*.sv))
-SDC_FILES := $(sort $(wildcard constraints/*.sdc))
-FLOW_SETUP := flow/settings.tcl flow/setup.tcl $(SDC_FILES) flow/flow.mk tools/tools.mk
+# RTL_SOURCES are the files that synthesis reads and RTL_FILES those whose content decides them
+RTL_SOURCES := $(patsubst rtl/%,$(RTL_DIR)/%,$(sort $(wildcard rtl/*.sv)))
+ifeq ($(GRADE),1066)
+RTL_FILES := $(RTL_SOURCES)
+SYNTH_ARGS :=
+GRADE_SETTINGS :=
+else
+RTL_FILES := $(BUILD_ROOT)/source/rtl.sums
+SYNTH_ARGS := rtl_dir $(RTL_DIR)
+GRADE_SETTINGS := flow/grade_$(GRADE).tcl
+endif
+SDC_FILES := $(sort $(wildcard constraints/*.sdc constraints/*.tcl))
+FLOW_SETUP := flow/settings.tcl $(GRADE_SETTINGS) flow/setup.tcl $(SDC_FILES) flow/flow.mk tools/tools.mk
 
-SYNTH_INPUTS := $(RTL_FILES) $(SDC_FILES) flow/settings.tcl tools/synth.tcl tools/tools.mk
+SYNTH_INPUTS := $(RTL_FILES) $(SDC_FILES) flow/settings.tcl $(GRADE_SETTINGS) tools/synth.tcl tools/tools.mk
 FLOORPLAN_INPUTS := $(NETLIST) $(FLOW_SETUP) flow/floorplan.tcl flow/macros.tcl flow/scan_swap.tcl \
   flow/region.tcl flow/power.tcl flow/pins.tcl
 GLOBAL_PLACE_INPUTS := $(FLOW_DIR)/1_floorplan.odb $(FLOW_SETUP) flow/global_place.tcl
@@ -36,7 +60,7 @@ endef
 $(SYNTH_DIR)/synth.sums: $(SYNTH_INPUTS)
 $(NETLIST): $(SYNTH_DIR)/synth.sums
 	@mkdir -p $(SYNTH_DIR)
-	$(SYNTH_COMMAND) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -n 30 $(SYNTH_DIR)/synth.log; exit 1; }
+	$(SYNTH_COMMAND) $(SYNTH_ARGS) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -n 30 $(SYNTH_DIR)/synth.log; exit 1; }
 	@cat $(SYNTH_DIR)/cells.txt
 
 synth: $(NETLIST)

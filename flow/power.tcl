@@ -21,6 +21,16 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
+# strap at the west sram column
+# the core M6 straps end at the west column's halo and the M7 strap over it is cut out, so in the
+# grade that switches this on an M7 pair just west of the halo feeds the strip beside it from the east
+if {$west_halo_strap} {
+  set strap_x [expr {$sram_west - $sram_halo - 2 * 0.544 - 0.096 - 0.2}]
+  add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 21.6 \
+    -offset [expr {$strap_x - $core_left}] -number_of_straps 1
+  puts [format "power: M7 pair at x = %.3f um, west of the west sram column's halo" $strap_x]
+}
+
 # sram grid
 # M5 straps cross the horizontal M4 supply pins of each macro, and M6 and M7 straps of the
 # macro's own carry them up to the M8 mesh, because the core straps stop at the halo and the

@@ -29,3 +29,4 @@ odb::dbBox_create $region [expr {round($trf_left * $dbu)}] [expr {round($trf_bot
 foreach inst $trf_cells {
   $region addInst $inst
 }
+

@@ -69,3 +69,16 @@ set clock_layers M6-M7
 # placement
 set place_density 0.62
 set routing_adjustment 0.3
+
+# speed grade
+# the 1066 MHz grade is the one above; another grade's file (flow/grade_GRADE.tcl) sets its own
+# folders and constraints and switches its flow changes on
+set grade_constraints constraints/grade_1066.tcl
+set trf_gate_spread 0
+set fence_row_keepout 0
+set fence_keepout_rows 4
+set west_halo_strap 0
+set sram_skew_bound {}
+if {[info exists ::env(GRADE)] && $::env(GRADE) ni {"" 1066}} {
+  source flow/grade_$::env(GRADE).tcl
+}
