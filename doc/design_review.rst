@@ -391,3 +391,168 @@ The findings and their fixes are below, numbered on from the first review.
      - bench ``invalidate_apb_reset`` (order and consistency of the
        outcomes, not the window)
      - listed weakness
+
+1200 MHz grade
+--------------
+
+The grade's plan (the plan's section on the 1200 MHz grade, with its budgets
+and the path classes of release 1.1 at 833 ps) was reviewed before its
+layout by a reviewer who had only the requirements, the plan, the interface
+page, the locked limits and the constraints. The reviewer set out to break
+the grade's budgets at the ports, hold at FF, IR drop and power, the shift
+mode and the APB crossing. Figures in the failing cases are the reviewer's
+estimates from the kit's Liberty files unless a run is named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 28 18 12
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - G1
+     - The sign-off wants every port register within 5% of the period of
+       the mean clock arrival, 41.7 ps at 833 ps against 46.9 ps at 938 ps,
+       while the plan only bounds skew to 80 ps. A register 42 ps early
+       would fail, and one clocked late needs more hold padding at FF on
+       each of the 714 input bits, whose minimum delay is 0.
+     - moderate
+     - No change to the tree's structure. The tree builder's skew target
+       stays at 60 ps and the macro clocks are bounded (G12), and the
+       sign-off's clock check judges the port registers at every corner.
+     - sign-off ``clocks`` on the grade
+     - see the grade's run in runs/
+   * - G2
+     - What the GPU top must meet at 833 ps is not written down. The top's
+       share shrinks by 42 ps on shader-core paths and 53 ps on L2 paths,
+       and includes wire that does not scale with the clock. The L2 outputs
+       passed by only +32.7 ps on release 1.1's layout at 833 ps (r23), so
+       about 30 fF of unbuffered wire at the top would use that up.
+     - moderate
+     - The integration notes give the grade's port budgets, its clock
+       arrivals and the slack of each interface from the grade's own
+       Liberty views, and say that release 1.1's views do not serve the
+       1200 MHz bin.
+     - ``make views_readback GRADE=1200``
+     - see the integration notes
+   * - G3
+     - Nothing in the plan holds the 32% SLVT limit, and each hold buffer
+       costs about 1.8 times its FF delay at SS, so hold padding on a
+       shared segment behind an L2 input (+21.4 ps of setup at 833 ps on
+       release 1.1) could break setup again.
+     - moderate
+     - The project's own cell check bounds the SLVT share and the hold
+       buffers' area on the grade's routed netlist, and the flow repairs
+       hold with setup timed at SS in the same session.
+     - ``make final_checks GRADE=1200``; sign-off setup and hold slack
+     - see the grade's run in runs/
+   * - G4
+     - The plan gave the SRAM's input setup as 55 ps with derate, but the
+       cell-delay derate does not act on setup and hold checks, so the
+       analysis uses 50 ps. The SRAM rows rest on a typical-only view and
+       were not marked as estimates.
+     - minor
+     - The plan says 50 ps, not derated, and marks the SRAM rows as
+       estimates. The macros' clock rule (the mean of the writers) is kept,
+       and its hold padding is counted in the hold buffers' share.
+     - the plan's budget table
+     - fixed in the plan
+   * - G5
+     - IR drop rises with the clock, at least 1.126 times release 1.1's at
+       the same activity, so a block near 2.7% at 1066 MHz would break the
+       3% limit at 1200 MHz, and the top's share of the 3% is still open.
+     - serious
+     - The grade's drop is measured by the sign-off at 833 ps with each
+       SRAM at its own Liberty power, after the three layout changes for
+       the drop's peak. The integration notes give the block's figure and
+       what is left for the top at its M9 pins.
+     - sign-off ``ir`` and ``power`` on the grade
+     - see the grade's run in runs/
+   * - G6
+     - The power check wants the workload at the constraints' period within
+       1%, and a bench left at 938 ps would fail it. The grade had no
+       configuration yet, and CI did not read its constraints.
+     - moderate
+     - The grade's design description gives ``clk`` at 0.833 ns, which the
+       sign-off passes to every bench run. signoff/genista_tex_1200.toml is
+       the grade's configuration, and CI runs the grade's flow to global
+       placement with its checks, its early sign-off and the equivalence of
+       its placed netlist.
+     - sign-off ``power`` and ``bench`` on the grade; CI
+     - see the grade's run in runs/
+   * - G7
+     - In shift both clocks pulse in phase, and the ``apb_pclk`` delay line
+       is made of cells that speed up more at FF than the trunk wire of
+       ``clk``, so ``apb_pclk`` could arrive 15 to 28 ps early at FF, and
+       the request flop into its first synchronizer stage could miss hold
+       by about 5 ps.
+     - moderate
+     - The delay line is derived from the grade's own tree when it is
+       built, and hold in shift mode is repaired at FF by the flow and
+       judged by the sign-off at every corner.
+     - sign-off hold slack in ``shift`` at FF and SS; ``make scan_shift
+       GRADE=1200``
+     - see the grade's run in runs/
+   * - G8
+     - "The same scan chains" cannot hold for a new placement. An
+       integrator reusing release 1.1's scan netlist and chain file would
+       get the wrong order.
+     - minor
+     - The plan says what is kept (eight chains on the same ports, balanced
+       within one flop, chain 7 headed by the ``apb_pclk`` flops and the
+       lockup latch) and that the grade has its own scan netlist and chain
+       file.
+     - ``make scan_shift GRADE=1200``; the grade's views
+     - fixed in the plan
+   * - G9
+     - At 833 ps six core periods are 4.998 ns, so each APB edge moves only
+       2 ps against the core edges, and a bench run sees the crossing at
+       nearly one phase. The reset races of the crossing are then met at one
+       offset only. A 200 MHz ``apb_pclk`` taken from the same source as a
+       1200 MHz ``clk`` would keep one phase for ever, and no failure rate
+       of the synchronizers is given at either grade.
+     - moderate
+     - The testbench is locked for this release and is not changed. The
+       integration notes ask for an ``apb_pclk`` that is not derived from
+       ``clk``, as before. The crossing's structure is checked by the
+       sign-off's crossing check, and the synchronizers' failure rate was
+       not computed.
+     - sign-off ``crossings`` on the grade
+     - listed weakness of the testbench
+   * - G10
+     - The grade is the first synthesis of the invalidate from RTL. Its
+       ECO put an AO32 into the tag valid bits' one-cycle loop at a cost of
+       45 ps, and a clock gate inferred on the valid bits or on the
+       invalidate register would lose the clear in an idle unit.
+     - moderate
+     - Synthesis infers no clock gates, so the valid bits, the busy flag
+       and the invalidate register keep the ungated clock of the RTL, and
+       equivalence proves the grade's netlists equal to the patched RTL.
+       The tag loop is timed as one class of the grade's paths.
+     - sign-off ``equiv`` on the grade; the bench's invalidate runs on the
+       patched copy
+     - see the grade's run in runs/
+   * - G11
+     - If the two memory bins took one die, it could hold one layout only,
+       and the grade would have to meet the 1066 MHz limits too.
+     - minor
+     - The GPU for each memory bin is its own top with its own copies, so
+       release 1.1 serves the 1066 MHz top and the grade the 1200 MHz top.
+       The integration notes say which views serve which bin.
+     - the integration notes
+     - answered
+   * - G12
+     - Found by the grade's first layout (r24), not by the review: the
+       clock buffer of one SRAM climbed two levels of its branch to come no
+       later than its writers, and the extracted skew from that macro's
+       clock pin to the latest register was 80.7 ps, over the 80 ps limit.
+     - moderate
+     - In the grade a macro's clock buffer does not climb to a level whose
+       estimated clock comes more than 40 ps before the latest register's.
+       The macro then stays one level higher and is clocked 1.5 ps after
+       its writers' mean, which the hold repair pads.
+     - ``make final_checks GRADE=1200`` (clock tree)
+     - passes, skew 47.1 ps (r25)

@@ -438,3 +438,145 @@ Clock gates (``tex_clock_gate``) enable every pipeline stage, each TRF entry
 and slot group, the descriptors and the capture registers, with ``scan_en`` on
 their test input. Tag addresses use flop enables, to keep the gate enable off
 the tag stage's one-cycle loop.
+
+1200 MHz grade
+--------------
+
+Release 1.2 adds a speed grade for the GPU's memory bin whose L2 runs at
+1200 MHz. It has the function of release 1.1, the same outline, pins, pin
+order and SRAMs, and its own base layout closed at 0.833 ns. Its scan chains
+keep their number, ports and balance within one flop, and chain 7 keeps its
+``apb_pclk`` head and lockup latch, but their order follows the grade's own
+placement, so the grade has its own scan netlist and chain file.
+Release 1.1 stays the part for the 1066 MHz bin. The grade's settings are in
+``flow/grade_1200.tcl`` and its period and port budgets in
+``constraints/grade_1200.tcl``, which its functional constraints read. It is
+built in ``build/g1200/`` from a copy of the RTL with the invalidate patch.
+
+Budgets at 833 ps
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 1066 MHz
+     - 1200 MHz
+   * - ``clk`` period
+     - 938 ps
+     - 833 ps
+   * - setup and hold uncertainty, OCV
+     - 28 and 10 ps, 5% on cells and nets, 10% on the SRAM's arcs
+     - the same
+   * - shader-core ports, in and out, from the mean clock arrival
+     - 375 ps (40%)
+     - 333 ps (40%), leaving 472 ps inside less uncertainty
+   * - L2 ports, in and out
+     - 470 ps (50%)
+     - 417 ps (50%), leaving 388 ps inside less uncertainty
+   * - APB ports and ``apb_pclk``
+     - 2.5 of 5 ns
+     - the same, 6.0 core clocks per APB clock instead of 5.3
+   * - crossings and raw resets, bounded to one core period
+     - 938 ps
+     - 833 ps
+   * - SRAM read, clock to ``rd_out`` (estimate, typical view only)
+     - 218 ps typical, 240 ps with derate
+     - the same, which leaves 565 ps less the capture flop's setup to the
+       capture registers beside the macros
+   * - SRAM input setup and hold (estimate, typical view only)
+     - 50 ps, not derated, since the derate acts on delays and not on checks
+     - the same
+   * - clock insertion and skew
+     - at most 350 ps and 80 ps
+     - the same
+   * - ``shift``
+     - 10 ns, 4 ns port budgets
+     - the same
+
+Release 1.1 at 833 ps
+~~~~~~~~~~~~~~~~~~~~~
+
+The routed database of release 1.1 (run r22) was timed with the grade's
+constraints at SS with its extracted parasitics and no change to the layout
+(``scripts/path_classes.tcl``, run g0 in runs/). Setup fails by at most
+35.0 ps at 512 endpoints (TNS -7,676.8 ps). Hold does not depend on the
+period and is unchanged. Every port budget is met: shader-core inputs
++28.1 ps and outputs +82.9 ps, L2 inputs +21.4 ps and outputs +32.7 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path class
+     - Endpoints
+     - WNS (ps)
+     - TNS (ps)
+     - Planned fix
+   * - filter lane stages (fractions into the horizontal and vertical lerps)
+     - 61
+     - -35.0
+     - -1,124.3
+     - SLVT and sizing on the lerps' adders
+   * - tile address to tag array (compare and hit into the valid bits)
+     - 18
+     - -34.8
+     - -210.7
+     - SLVT on the compare tree, the tag array kept beside the tile-address stage
+   * - merge to tile address (window level into the tile address)
+     - 86
+     - -33.8
+     - -1,501.7
+     - repeaters and sizing on the wires from the northwest, timing-driven
+       placement at 833 ps
+   * - lanes to result port (lerp results into five result slots)
+     - 271
+     - -33.4
+     - -4,031.3
+     - buffering of each lane bit's fan-out to the slots, SLVT
+   * - address generation (level, window, queue)
+     - 17
+     - -33.2
+     - -228.0
+     - sizing
+   * - entry control and lane scheduler
+     - 26
+     - -28.7
+     - -387.5
+     - sizing
+   * - tag array to lane scheduler
+     - 24
+     - -18.3
+     - -142.2
+     - sizing
+   * - L2 queue count, APB registers
+     - 9
+     - -9.1
+     - -51.6
+     - sizing
+
+No path through the SRAMs or the register file fails. The worst miss is 4%
+of the period, so no RTL change is planned: the grade is synthesized,
+placed and repaired at 833 ps from the start, and the repair takes SLVT cells
+where they gain slack. Release 1.1 has 5.9% SLVT cells against the limit of
+32%. Each SLVT cell shortens the hold paths through it, so more hold buffers
+are expected at FF, against the limit of 8% of the cell area (4.25% in
+release 1.1). The clock tree keeps its structure, insertion near 300 ps and
+skew well inside 80 ps. An RTL change would come only where the grade's own
+reports show a path that no layout fix closes, and it would keep the 18-cycle
+hit latency and the rates of 2 and 4 cycles a quad.
+
+IR drop
+~~~~~~~
+
+Three layout changes for the drop's peak at the TRF fence's northeast corner
+(run r20) are switched on in the grade and not in release 1.1, whose layout
+is frozen:
+
+* each TRF clock gate is moved to the middle of the flops that it clocks
+  before legalization, which spreads the 100 gates along the fence instead of
+  80 of them in its northeast corner,
+* four rows along the fence's north and east edges are blocked to cells, so
+  the tree's buffers are not legalized against the fence,
+* an M7 supply pair stands just west of the west SRAM column's halo, where
+  the core M6 straps end, so the strip beside the column is fed from both
+  sides.

@@ -34,3 +34,18 @@ port_slack_case:
 	  status=$$?; tail -n 1 $(REPORT_DIR)/port_slack_case.log; exit $$status
 
 check-cases: port_slack_case
+
+# failing setup paths by class at SS with extracted wires, for any layout and constraints
+# make path_classes REPORT_DEF=build/eco/final.def REPORT_SPEF=build/eco/final.spef PATH_SDC=constraints/func_1200.sdc
+PATH_SDC ?= constraints/func.sdc
+PATH_SLACK_BELOW ?= 0
+
+.PHONY: path_classes
+
+path_classes:
+	@mkdir -p $(REPORT_DIR)
+	$(REPORT_DESIGN) SPEF=$(REPORT_SPEF) SDC=$(PATH_SDC) PATHS=$(REPORT_DIR)/path_classes.tsv \
+	  SLACK_BELOW=$(PATH_SLACK_BELOW) openroad -no_init -no_splash -threads $(REPORT_THREADS) -exit \
+	  scripts/path_classes.tcl > $(REPORT_DIR)/path_classes.log 2>&1 || { tail -n 5 $(REPORT_DIR)/path_classes.log; exit 1; }
+	@grep "PATH CLASSES\|^wns\|^tns" $(REPORT_DIR)/path_classes.log
+	python3 scripts/path_classes.py $(REPORT_DIR)/path_classes.tsv
