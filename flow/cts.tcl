@@ -151,6 +151,8 @@ if {$sram_skew_bound ne ""} {
   foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
     set latest_arrival [expr {max($latest_arrival, [get_property $pin arrival_max_rise])}]
   }
+  puts [format "latest register clock %.1f ps, no macro clock before %.1f ps" $latest_arrival \
+    [expr {$latest_arrival - $sram_skew_bound}]]
 }
 foreach sram $srams {
   set pin [[$sram findITerm clk] getBBox]

@@ -15,7 +15,7 @@ set fence_row_keepout 1
 set west_halo_strap 1
 
 # clock tree
-# a macro's clock buffer climbs the branch only while its clock stays within 60 ps of the latest
-# register clock, the tree builder's own skew bound, because one macro climbed two levels to 81 ps
-# of skew in the first layout of the grade
-set sram_skew_bound 60
+# a macro's clock buffer climbs the branch only while its estimated clock stays within 40 ps of the
+# latest register clock. In the grade's first layout one macro climbed two levels, to 53.2 ps before
+# the latest register by the placement estimate and 80.7 ps once extracted.
+set sram_skew_bound 40
