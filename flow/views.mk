@@ -1,10 +1,20 @@
-# the hand-off views come from the layout of release 1.1, the release's with the invalidate ECO
+# the hand-off views of the 1066 MHz grade come from the layout of release 1.1, the release's with the
+# invalidate ECO, and those of another grade from its own layout
+ifeq ($(GRADE),1066)
 VIEWS_DIR := build/views
 LAYOUT_DIR := build/eco
 LAYOUT_ODB := $(LAYOUT_DIR)/final.odb
 LAYOUT_CHAINS := $(LAYOUT_DIR)/scan_chains.txt
+FUNC_SDC := constraints/func.sdc
+else
+VIEWS_DIR := $(BUILD_ROOT)/views
+LAYOUT_DIR := $(FLOW_DIR)
+LAYOUT_ODB := $(LAYOUT_DIR)/9_eco_shift.odb
+LAYOUT_CHAINS := $(LAYOUT_DIR)/scan_chains_cts.txt
+FUNC_SDC := constraints/func_$(GRADE).sdc
+endif
 LAYOUT_FILES := LAYOUT_ODB=$(LAYOUT_ODB) LAYOUT_SPEF=$(LAYOUT_DIR)/final.spef
-VIEW_INPUTS := $(LAYOUT_ODB) $(LAYOUT_DIR)/final.spef flow/settings.tcl $(SDC_FILES)
+VIEW_INPUTS := $(LAYOUT_ODB) $(LAYOUT_DIR)/final.spef flow/settings.tcl $(GRADE_SETTINGS) $(SDC_FILES)
 VIEWS := $(addprefix $(VIEWS_DIR)/genista_tex., ss.lib ff.lib lef func.sdc shift.sdc v spef gds scan_chains.txt)
 
 .PHONY: views views_readback
@@ -33,7 +43,7 @@ $(VIEWS_DIR)/genista_tex.v $(VIEWS_DIR)/genista_tex.spef $(VIEWS_DIR)/genista_te
 views: $(VIEWS)
 
 # views read back as the GPU top reads them
-READBACK_DIR := build/views_check
+READBACK_DIR := $(BUILD_ROOT)/views_check
 VIEW := $(VIEWS_DIR)/genista_tex
 FINAL_LAYOUT := $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.spef
 # a model may differ from the flat block under the top's constraints by the hold uncertainty,
@@ -51,7 +61,7 @@ endef
 
 # the flat block, with its own constraints and with the top's
 $(READBACK_DIR)/block.%.txt: $(FINAL_LAYOUT) $(SDC_FILES) flow/settings.tcl scripts/views_timing.tcl
-	$(call timing_session,$@,VIEW_SOURCE=block VIEW_CORNER=$* DEF=$(LAYOUT_DIR)/final.def SPEF=$(LAYOUT_DIR)/final.spef SDC=constraints/func.sdc)
+	$(call timing_session,$@,VIEW_SOURCE=block VIEW_CORNER=$* DEF=$(LAYOUT_DIR)/final.def SPEF=$(LAYOUT_DIR)/final.spef SDC=$(FUNC_SDC))
 
 $(READBACK_DIR)/block_shift.ss.txt: $(FINAL_LAYOUT) $(SDC_FILES) flow/settings.tcl scripts/views_timing.tcl
 	$(call timing_session,$@,VIEW_SOURCE=block VIEW_CORNER=ss VIEW_MODE=shift DEF=$(LAYOUT_DIR)/final.def SPEF=$(LAYOUT_DIR)/final.spef SDC=constraints/shift.sdc)
@@ -75,7 +85,7 @@ $(READBACK_DIR)/netlist.ss.txt: $(VIEW).v $(VIEW).spef $(VIEW).func.sdc scripts/
 	$(call timing_session,$@,VIEW_SOURCE=netlist VIEW_CORNER=ss NETLIST=$(VIEW).v SPEF=$(VIEW).spef SDC=$(VIEW).func.sdc)
 
 $(READBACK_DIR)/netlist.ff.txt: $(VIEW).v $(VIEW).spef $(SDC_FILES) scripts/views_timing.tcl
-	$(call timing_session,$@,VIEW_SOURCE=netlist VIEW_CORNER=ff NETLIST=$(VIEW).v SPEF=$(VIEW).spef SDC=constraints/func.sdc)
+	$(call timing_session,$@,VIEW_SOURCE=netlist VIEW_CORNER=ff NETLIST=$(VIEW).v SPEF=$(VIEW).spef SDC=$(FUNC_SDC))
 
 $(READBACK_DIR)/netlist_shift.ss.txt: $(VIEW).v $(VIEW).spef $(VIEW).shift.sdc scripts/views_timing.tcl
 	$(call timing_session,$@,VIEW_SOURCE=netlist VIEW_CORNER=ss VIEW_MODE=shift NETLIST=$(VIEW).v SPEF=$(VIEW).spef SDC=$(VIEW).shift.sdc)

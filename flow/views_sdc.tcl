@@ -19,7 +19,12 @@ read_spef $::env(LAYOUT_SPEF)
 set ::clock_tree_built 1
 
 set mode $::env(VIEW_MODE)
-read_sdc constraints/$mode.sdc
+# the functional mode is the grade's own
+if {$mode eq "func"} {
+  read_sdc $sdc_file
+} else {
+  read_sdc constraints/$mode.sdc
+}
 
 set views_dir $::env(VIEWS_DIR)
 file mkdir $views_dir

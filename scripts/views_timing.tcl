@@ -25,13 +25,14 @@ if {$mode eq "shift" && $source in {flat model}} {
 }
 
 # interfaces with their clock, budget, load, inputs and outputs
-set interfaces {
-  sc_req  clk      375  4 {sc_req_valid sc_req_data[*]} {sc_req_ready}
-  sc_res  clk      375  4 {sc_res_ready} {sc_res_valid sc_res_data[*]}
-  l2_req  clk      470  8 {l2_req_ready} {l2_req_valid l2_req_data[*]}
-  l2_fill clk      470  8 {l2_fill_valid l2_fill_id[*] l2_fill_beat[*] l2_fill_data[*]} {l2_fill_ready}
-  apb     apb_pclk 2500 4 {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]} {apb_prdata[*] apb_pready apb_pslverr}
-}
+# the grade's period and budgets come from the file that its own constraints read
+source $grade_constraints
+set interfaces [list \
+  sc_req  clk      $sc_budget 4 {sc_req_valid sc_req_data[*]} {sc_req_ready} \
+  sc_res  clk      $sc_budget 4 {sc_res_ready} {sc_res_valid sc_res_data[*]} \
+  l2_req  clk      $l2_budget 8 {l2_req_ready} {l2_req_valid l2_req_data[*]} \
+  l2_fill clk      $l2_budget 8 {l2_fill_valid l2_fill_id[*] l2_fill_beat[*] l2_fill_data[*]} {l2_fill_ready} \
+  apb     apb_pclk 2500 4 {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]} {apb_prdata[*] apb_pready apb_pslverr}]
 if {$mode eq "shift"} {
   lappend interfaces scan clk 4000 4 {scan_in[*]} {scan_out[*]}
 }
@@ -153,7 +154,7 @@ if {$source in {flat model}} {
   }
   close $handle
 
-  create_clock -name clk -period 938 [get_ports clk]
+  create_clock -name clk -period $clock_period [get_ports clk]
   create_clock -name apb_pclk -period 5000 [get_ports apb_pclk]
   set_clock_groups -asynchronous -group clk -group apb_pclk
   set_case_analysis 0 [get_ports {scan_en test_mode}]
