@@ -220,3 +220,10 @@ name = "port_slack_unread_l2_input"
 build = "cp tests/cases/port_slack/no_l2_path.v tests/cases/port_slack/good.v"
 command = "env NETLIST=tests/cases/port_slack/good.v SDC=tests/cases/port_slack/case.sdc openroad -no_init -no_splash -threads 1 -exit scripts/port_slack.tcl"
 says = "PORT SLACK FAIL: no setup path in the l2 ports"
+
+# a broken invalidate: the patched copy without the tag array's clear must fail the bench
+[[fault]]
+name = "invalidate_without_clear"
+patch = "tests/cases/eco/invalidate_no_clear.patch"
+build = "make eco_source"
+fails = "bench"
