@@ -32,7 +32,7 @@ FLOW_SETUP := flow/settings.tcl $(GRADE_SETTINGS) flow/setup.tcl $(SDC_FILES) fl
 
 SYNTH_INPUTS := $(RTL_FILES) $(SDC_FILES) flow/settings.tcl $(GRADE_SETTINGS) tools/synth.tcl tools/tools.mk
 FLOORPLAN_INPUTS := $(NETLIST) $(FLOW_SETUP) flow/floorplan.tcl flow/macros.tcl flow/scan_swap.tcl \
-  flow/region.tcl flow/power.tcl flow/pins.tcl
+  flow/region.tcl flow/power.tcl flow/pins.tcl flow/release_pins.tcl
 GLOBAL_PLACE_INPUTS := $(FLOW_DIR)/1_floorplan.odb $(FLOW_SETUP) flow/global_place.tcl
 PLACE_INPUTS := $(FLOW_DIR)/2_global_place.odb $(FLOW_SETUP) flow/place.tcl
 REPORT_INPUTS := $(FLOW_DIR)/3_place.odb $(FLOW_SETUP) flow/report_place.tcl

@@ -79,6 +79,7 @@ set fence_row_keepout 0
 set fence_keepout_rows 4
 set west_halo_strap 0
 set sram_skew_bound {}
+set pin_file {}
 if {[info exists ::env(GRADE)] && $::env(GRADE) ni {"" 1066}} {
   source flow/grade_$::env(GRADE).tcl
 }
