@@ -22,7 +22,7 @@ test:
 	$(MAKE) -j 2 --output-sync=recurse ci-1066 ci-1200
 
 ci-1066:
-	$(MAKE) ci-function ci-eco-function ci-flow equivalence ci-early floorplan-cases check-cases
+	$(MAKE) ci-function ci-eco-function ci-flow equivalence ci-early floorplan-cases check-cases release_pins_check
 
 ci-1200:
 	$(MAKE) GRADE=1200 ci-grade

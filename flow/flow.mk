@@ -38,7 +38,7 @@ PLACE_INPUTS := $(FLOW_DIR)/2_global_place.odb $(FLOW_SETUP) flow/place.tcl
 REPORT_INPUTS := $(FLOW_DIR)/3_place.odb $(FLOW_SETUP) flow/report_place.tcl
 PICTURE_INPUTS := $(FLOW_DIR)/3_place.def flow/settings.tcl flow/picture.tcl
 
-.PHONY: synth floorplan global_place place picture ci-flow floorplan-cases
+.PHONY: synth floorplan global_place place picture ci-flow floorplan-cases release_pins_check
 
 # content stamps
 # each stage waits on a file of its inputs' sums, which is rewritten only when a sum changes,
@@ -114,3 +114,9 @@ floorplan-cases:
 	    echo "check_floorplan passed $$case.def, which breaks the floorplan"; exit 1; \
 	  fi; \
 	done
+
+# the pins that the 1200 MHz grade takes, against release 1.0's floorplan
+release_pins_check: build/flow/1_floorplan.def
+	python3 flow/pin_file.py $< > build/flow/release_pins.tcl
+	cmp build/flow/release_pins.tcl flow/release_pins.tcl \
+	  || { echo "flow/release_pins.tcl differs from release 1.0's floorplan"; exit 1; }
