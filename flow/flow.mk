@@ -14,6 +14,13 @@ endif
 
 SYNTH_DIR := $(BUILD_ROOT)/synth
 FLOW_DIR := $(BUILD_ROOT)/flow
+
+# GRADE_WITHOUT names layout changes of the grade to leave out (flow/settings.tcl), in a folder of its own
+GRADE_WITHOUT ?=
+export GRADE_WITHOUT
+ifneq ($(strip $(GRADE_WITHOUT)),)
+FLOW_DIR := $(FLOW_DIR)_without_$(subst $(eval) ,_,$(strip $(GRADE_WITHOUT)))
+endif
 NETLIST := $(SYNTH_DIR)/genista_tex.v
 
 # RTL_SOURCES are the files that synthesis reads and RTL_FILES those whose content decides them

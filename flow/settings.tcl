@@ -83,3 +83,14 @@ set pin_file {}
 if {[info exists ::env(GRADE)] && $::env(GRADE) ni {"" 1066}} {
   source flow/grade_$::env(GRADE).tcl
 }
+
+# a grade's layout change can be left out, in a folder of its own, to measure what it brings
+if {[info exists ::env(GRADE_WITHOUT)] && $::env(GRADE_WITHOUT) ne ""} {
+  foreach change $::env(GRADE_WITHOUT) {
+    if {$change ni {trf_gate_spread fence_row_keepout west_halo_strap}} {
+      error "GRADE_WITHOUT names $change, which is no layout change of a grade"
+    }
+    set $change 0
+  }
+  set build_dir ${build_dir}_without_[join $::env(GRADE_WITHOUT) _]
+}
