@@ -427,6 +427,139 @@ its data leave ``scan_out[6]`` as shifted in. The chain order file
 chain's flops from ``scan_in`` to ``scan_out`` with the polarity of the data at
 each.
 
+1200 MHz grade
+--------------
+
+The GPU for the LPDDR5X-9600 memory bin runs ``clk`` and its L2 at 1200 MHz
+and places the 1200 MHz grade of release 1.2. The GPU for the 8533 bin keeps
+release 1.1. Both have the same function, outline, pins, pin order, SRAMs and
+supply straps, so the top's floorplan is the same for either, but each has its
+own layout and views, and release 1.1's views do not serve the 1200 MHz top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - 1066 MHz bin (release 1.1)
+     - 1200 MHz bin (grade)
+   * - GDS, LEF, scan netlist, SPEF, chain order
+     - ``make views``, in build/views
+     - ``make GRADE=1200 views``, in build/g1200/views
+   * - Liberty at SS and FF, SDC by mode
+     - the same
+     - the same
+   * - read-back
+     - ``make views_readback``
+     - ``make GRADE=1200 views_readback``
+
+The LEF pins of both are identical, while their obstructions follow their own
+wiring. The grade's chains have the same ports and the ``apb_pclk`` head with
+its lockup latch in chain 7, but their order is the grade's own: 1716 x 2 and
+1715 x 6 flops, 13,722 scan flops in all. Figures in this section come from
+the grade's layout of run r27 and its views read back with ``make GRADE=1200
+views_readback``.
+
+The grade's port budgets are the same shares of the period as release 1.1's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input and output delay (max)
+     - Output load
+   * - ``sc_*``
+     - ``clk``, 833 ps
+     - 333 ps
+     - 4 fF
+   * - ``l2_*``
+     - ``clk``
+     - 417 ps
+     - 8 fF
+   * - ``apb_*``
+     - ``apb_pclk``, 5 ns
+     - 2.5 ns
+     - 4 fF
+   * - ``scan_in``, ``scan_out``
+     - ``clk`` (``scan_in[7]`` on ``apb_pclk``)
+     - 1 ps
+     - 4 fF
+
+``rst_n`` and ``apb_presetn`` are bounded to 0.833 ns from the pin, without a
+hold check. Seen from the top, an ``sc_*`` input must be stable 333 ps plus the
+reference register's late arrival after the ``clk`` edge (592.4 ps at SS), and
+an ``sc_*`` output is valid 333 ps minus its early arrival before the next
+edge (112.5 ps at SS). The top's share on L2 paths is 53 ps less than at
+1066 MHz and on shader-core paths 42 ps less.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Input setup
+     - Output setup
+     - Input hold
+     - Output hold
+   * - ``sc_req``
+     - +97.7 (+96.8) ps
+     - +122.4 (+122.4) ps
+     - +13.4 (+13.1) ps
+     - +63.1 (+62.9) ps
+   * - ``sc_res``
+     - +74.0 (+73.4) ps
+     - +101.3 (+101.3) ps
+     - +23.1 (+22.8) ps
+     - +17.5 (+17.2) ps
+   * - ``l2_req``
+     - +73.6 (+73.0) ps
+     - +103.4 (+103.3) ps
+     - +19.7 (+19.5) ps
+     - +28.8 (+28.5) ps
+   * - ``l2_fill``
+     - +56.7 (+56.1) ps
+     - +97.7 (+97.7) ps
+     - +18.0 (+17.8) ps
+     - +36.5 (+36.3) ps
+   * - ``apb``
+     - +2000.3 (+2000.1) ps
+     - +2270.9 (+2270.9) ps
+     - +10.7 (+10.5) ps
+     - +21.3 (+21.2) ps
+
+The table gives the worst port-path slack of each interface from the Liberty
+views in a wrapper with the top's constraints, and in parentheses from the
+flat block under the same constraints, setup at SS and hold at FF. They agree
+within 1.5 ps at SS and 0.4 ps at FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock figure
+     - SS
+     - FF
+   * - latest arrival at a register, late
+     - 291.4 ps
+     - 181.0 ps
+   * - earliest arrival at a register, early
+     - 206.4 ps
+     - 129.0 ps
+   * - ``clk`` at the reference register, early and late
+     - 220.5 and 259.4 ps
+     - 141.1 and 163.8 ps
+   * - ``apb_pclk`` at its reference register, early and late
+     - 233.3 and 269.8 ps
+     - 133.0 and 152.0 ps
+   * - ``max_clock_tree_path`` and ``min_clock_tree_path`` of ``clk``, 40 ps
+       slew at the pin
+     - 267.7 and 209.7 ps
+     - 169.3 and 133.4 ps
+
+At 1200 MHz six core periods are 4.998 ns, so a 200 MHz ``apb_pclk`` moves
+only 2 ps against ``clk`` in each APB period. The crossing is correct at any
+phase, but ``apb_pclk`` should not be divided from the same source as ``clk``,
+where it would keep one phase against it for ever. The synchronizers'
+failure rate was not computed for either grade.
+
 SRAM model caveat
 -----------------
 

@@ -250,3 +250,47 @@ means the run did not reach that stage.
      - 0 judged
      - 10,274 placed
      - r22_release_1_1.rst
+   * - r23
+     - commit e8fe219 layout (release 1.1), nothing rebuilt
+     - timed with the 1200 MHz grade's constraints: 512 endpoints fail in
+       eight classes, every port budget met
+     - -35.0 (833 ps)
+     - -7,676.8
+     - --
+     - --
+     - --
+     - --
+     - r23_release_1_1_at_833.rst
+   * - r24
+     - commit a5157d2, 1200 MHz grade
+     - first layout of the grade to GDS; own clock-tree check fails (skew
+       80.7 ps at one SRAM clock pin)
+     - +65.8 (flow)
+     - 0
+     - +8.8 (flow)
+     - 1 track
+     - 0
+     - 10,421 placed
+     - r24_grade_first_layout.rst
+   * - r25
+     - commit b3c33b4, 1200 MHz grade
+     - the grade with the macro clock bound: every own check passes; built
+       twice, DEFs identical
+     - +60.9 (flow)
+     - 0
+     - +7.5 (flow)
+     - 2 tracks
+     - 0
+     - 10,448 placed
+     - r25_grade_layout.rst
+   * - r26
+     - commit b3c33b4 layout (r25)
+     - first whole sign-off of the grade, stopped after 21 min: frozen fails
+       on 977 moved pins
+     - met (45 slack items)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - r26_grade_pins.rst
