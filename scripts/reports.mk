@@ -49,3 +49,36 @@ path_classes:
 	  scripts/path_classes.tcl > $(REPORT_DIR)/path_classes.log 2>&1 || { tail -n 5 $(REPORT_DIR)/path_classes.log; exit 1; }
 	@grep "PATH CLASSES\|^wns\|^tns" $(REPORT_DIR)/path_classes.log
 	python3 scripts/path_classes.py $(REPORT_DIR)/path_classes.tsv
+
+POWER_SDC ?= $(if $(filter 1066,$(GRADE)),constraints/func.sdc,constraints/func_$(GRADE).sdc)
+POWER_IR_THREADS ?= 4
+POWER_IR_COMMAND = nice openroad -no_init -no_splash -threads $(POWER_IR_THREADS) -exit scripts/power_ir.tcl
+
+.PHONY: power_ir power_ir_case
+
+# power and static ir drop at the typical corner, fed at the M9 supply pins
+# make power_ir REPORT_DEF=build/eco/final.def REPORT_SPEF=build/eco/final.spef REPORT_DIR=build/eco/reports
+power_ir:
+	@mkdir -p $(REPORT_DIR)/power_ir
+	@log=$(REPORT_DIR)/power_ir.log; \
+	DEF=$(REPORT_DEF) SPEF=$(REPORT_SPEF) SDC=$(POWER_SDC) OUTPUT_DIR=$(REPORT_DIR)/power_ir \
+	  $(POWER_IR_COMMAND) > $$log 2>&1; \
+	status=$$?; \
+	sed -n '/: typical corner/,$$p' $$log | grep -v '^POWER IR\|^\[WARNING\|^\[INFO'; \
+	if grep -q '^POWER IR \(PASS\|FAIL\)' $$log; then grep '^POWER IR' $$log; \
+	else echo "POWER IR FAIL: the analysis ended with no verdict (exit $$status), see $$log"; status=1; fi; \
+	grep -q '^POWER IR PASS' $$log || status=1; \
+	exit $$status
+
+# the release layout with all VDD M8 straps but the southmost taken out cuts six SRAMs off VDD,
+# and the check must fail on it
+power_ir_case:
+	@mkdir -p $(REPORT_DIR)/power_ir_case
+	@log=$(REPORT_DIR)/power_ir_case.log; \
+	python3 tests/cases/power_ir/south_strap_only.py $(REPORT_DEF) $(REPORT_DIR)/power_ir_case/south_strap_only.def || exit 1; \
+	DEF=$(REPORT_DIR)/power_ir_case/south_strap_only.def SPEF=$(REPORT_SPEF) SDC=$(POWER_SDC) \
+	  OUTPUT_DIR=$(REPORT_DIR)/power_ir_case $(POWER_IR_COMMAND) > $$log 2>&1; \
+	status=$$?; \
+	tail -n 1 $$log; \
+	rm -f $(REPORT_DIR)/power_ir_case/south_strap_only.def; \
+	test $$status -ne 0 && grep -q '^POWER IR FAIL: .*VDD grid is not connected' $$log
