@@ -121,8 +121,13 @@ orientation of each copy.
 
 The static IR drop limit is 3% per rail for the whole path from the supply to
 the cells, so the drops of the block and of the levels above it add. The
-block's own drop was measured by the sign-off command in run r21, with each
-SRAM taken at 3 mW, so its figures are estimates.
+block's own drop below was measured by the sign-off command in runs r21 and
+r22, with each SRAM taken at 6 mW (its Liberty figure of 3.0 mW and 3 mW added
+by the limits of that time), so its figures are estimates. The sign-off no
+longer computes power or drop with the present limits (see the README), and
+the project's own ``make power_ir`` gives release 1.1 3.39% on VDD and 3.24%
+on VSS (run r27) under an activity that takes every clock gate as enabled,
+which is more than the limit and more than the sign-off's figures below.
 
 .. list-table::
    :header-rows: 1
@@ -553,6 +558,14 @@ within 1.5 ps at SS and 0.4 ps at FF.
        slew at the pin
      - 267.7 and 209.7 ps
      - 169.3 and 133.4 ps
+
+The sign-off computed neither power nor IR drop for the grade (see the
+README). The project's own ``make power_ir`` gives, at the typical corner
+with every input and data net toggling in 10% of the cycles, every clock
+gate taken as enabled and each SRAM at its Liberty power (3.36 to 3.38 mW at
+1200 MHz), 74.1 mW for the block, and a static drop of 2.47% on VDD and 2.46%
+on VSS fed at every via under the M9 pins (run r27). These are estimates, and
+the top's share of the 3% is what the block leaves, about 0.5%.
 
 At 1200 MHz six core periods are 4.998 ns, so a 200 MHz ``apb_pclk`` moves
 only 2 ps against ``clk`` in each APB period. The crossing is correct at any

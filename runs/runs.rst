@@ -294,3 +294,27 @@ means the run did not reach that stage.
      - --
      - --
      - r26_grade_pins.rst
+   * - r27
+     - commit 2d94f70, 1200 MHz grade, own clone
+     - the grade with release 1.0's pins to GDS and its whole sign-off: 26
+       passed, power and ir open (tool), gate simulation failing on two
+       testbench faults; views read back; IR drop by ``make power_ir`` with
+       each layout change left out in turn
+     - +57.3
+     - 0
+     - +9.1 (FF)
+     - 2 tracks
+     - 0
+     - 10,373 placed
+     - r27_grade_signoff.rst
+   * - r28
+     - commit ca19cc6, rtl/ and the patched copy
+     - third attempt at the ``head_granted`` proof, by k-induction: the
+       induction passes, the queue bound it assumes is undecided in 1,800 s
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - r28_head_granted_induction.rst
