@@ -424,7 +424,7 @@ estimates from the kit's Liberty files unless a run is named.
        stays at 60 ps and the macro clocks are bounded (G12), and the
        sign-off's clock check judges the port registers at every corner.
      - sign-off ``clocks`` on the grade
-     - see the grade's run in runs/
+     - passes, port registers within 26.8 ps of the mean (r27)
    * - G2
      - What the GPU top must meet at 833 ps is not written down. The top's
        share shrinks by 42 ps on shader-core paths and 53 ps on L2 paths,
@@ -437,7 +437,7 @@ estimates from the kit's Liberty files unless a run is named.
        Liberty views, and say that release 1.1's views do not serve the
        1200 MHz bin.
      - ``make views_readback GRADE=1200``
-     - see the integration notes
+     - passes (r27), figures in the integration notes
    * - G3
      - Nothing in the plan holds the 32% SLVT limit, and each hold buffer
        costs about 1.8 times its FF delay at SS, so hold padding on a
@@ -448,7 +448,8 @@ estimates from the kit's Liberty files unless a run is named.
        buffers' area on the grade's routed netlist, and the flow repairs
        hold with setup timed at SS in the same session.
      - ``make final_checks GRADE=1200``; sign-off setup and hold slack
-     - see the grade's run in runs/
+     - passes, SLVT 16.4%, hold buffers 4.38%, setup +57.3 ps, hold +9.1 ps
+       (r27)
    * - G4
      - The plan gave the SRAM's input setup as 55 ps with derate, but the
        cell-delay derate does not act on setup and hold checks, so the
@@ -469,8 +470,9 @@ estimates from the kit's Liberty files unless a run is named.
        SRAM at its own Liberty power, after the three layout changes for
        the drop's peak. The integration notes give the block's figure and
        what is left for the top at its M9 pins.
-     - sign-off ``ir`` and ``power`` on the grade
-     - see the grade's run in runs/
+     - sign-off ``ir`` and ``power`` on the grade; ``make power_ir``
+     - the sign-off cannot compute them with the locked SRAM power (tool
+       row); the own check gives 2.47% and 2.46% (r27), an estimate
    * - G6
      - The power check wants the workload at the constraints' period within
        1%, and a bench left at 938 ps would fail it. The grade had no
@@ -481,8 +483,8 @@ estimates from the kit's Liberty files unless a run is named.
        the grade's configuration, and CI runs the grade's flow to global
        placement with its checks, its early sign-off and the equivalence of
        its placed netlist.
-     - sign-off ``power`` and ``bench`` on the grade; CI
-     - see the grade's run in runs/
+     - sign-off ``bench`` on the grade; CI
+     - bench passes at 0.833 ns (r27); CI runs the grade
    * - G7
      - In shift both clocks pulse in phase, and the ``apb_pclk`` delay line
        is made of cells that speed up more at FF than the trunk wire of
@@ -495,7 +497,7 @@ estimates from the kit's Liberty files unless a run is named.
        judged by the sign-off at every corner.
      - sign-off hold slack in ``shift`` at FF and SS; ``make scan_shift
        GRADE=1200``
-     - see the grade's run in runs/
+     - passes, +9.1 ps at FF and +25.8 ps at SS in shift (r27)
    * - G8
      - "The same scan chains" cannot hold for a new placement. An
        integrator reusing release 1.1's scan netlist and chain file would
@@ -534,7 +536,8 @@ estimates from the kit's Liberty files unless a run is named.
        The tag loop is timed as one class of the grade's paths.
      - sign-off ``equiv`` on the grade; the bench's invalidate runs on the
        patched copy
-     - see the grade's run in runs/
+     - equivalence passes (r27); the invalidate runs meet two testbench
+       faults in gate simulation (signoff/pending)
    * - G11
      - If the two memory bins took one die, it could hold one layout only,
        and the grade would have to meet the 1066 MHz limits too.

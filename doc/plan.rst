@@ -580,3 +580,7 @@ is frozen:
 * an M7 supply pair stands just west of the west SRAM column's halo, where
   the core M6 straps end, so the strip beside the column is fed from both
   sides.
+
+Each change is switched off in turn with ``GRADE_WITHOUT`` to measure what it
+brings. The sign-off cannot compute the drop with the present limits, so the
+project's own ``make power_ir`` measures it (run r27).
