@@ -318,3 +318,15 @@ means the run did not reach that stage.
      - --
      - --
      - r28_head_granted_induction.rst
+   * - r29
+     - commit 9054f5e, fresh clone, release 1.2
+     - ``make signoff SIGNOFF_FLAGS=--record`` (157 min): the three layouts
+       rebuilt byte-identically, own checks pass on all three, SIGNOFF OPEN
+       for all three (27, 28 and 27 passed) on the pending rows, none failing
+     - +57.3 (grade), +74.3 (1.1), +69.7 (1.0)
+     - 0
+     - +9.1 (grade), +9.6 (FF)
+     - 2 tracks (grade), 0
+     - 0
+     - 10,373 placed (grade)
+     - r29_release_1_2.rst
