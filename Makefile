@@ -12,6 +12,7 @@ include eco/eco.mk
 include flow/grade.mk
 include scripts/proofs.mk
 include scripts/reports.mk
+include scripts/sync_mtbf.mk
 
 .PHONY: test ci-1066 ci-1200 ci-grade ci-function ci-eco-function ci-early check-cases model reference signoff \
   release stall_capacity grade_gds signoff_1.0 signoff_1.1 signoff_1.2
@@ -59,11 +60,13 @@ model:
 
 # whole sign-off, rebuilt from the checkout
 # release 1.0 is built to GDS, the invalidate ECO is made on its routed database (release 1.1), and
-# the 1200 MHz grade is built as a layout of its own. Each layout gets the project's own checks and
-# its own sign-off, every step runs, and the target fails if any of them failed.
+# the 1200 MHz grade is built as a layout of its own. Each layout gets the project's own checks
+# (the synchronizers' failure rate among them) and its own sign-off, every step runs, and the target
+# fails if any of them failed.
 ECO_SIGNOFF_CONFIG := signoff/genista_tex_eco.toml
 GRADE_SIGNOFF_CONFIG := signoff/genista_tex_1200.toml
 ECO_CHECKS := CHECK_DIR=$(ECO_DIR) CHECK_CHAINS=$(ECO_DIR)/scan_chains.txt
+ECO_MTBF := REPORT_DEF=$(ECO_DIR)/final.def REPORT_SPEF=$(ECO_DIR)/final.spef REPORT_DIR=build/sync_mtbf/1.1
 
 # two sign-offs fit in memory side by side with seven jobs each, and their longest checks take about
 # an hour, so release 1.0 and then release 1.1 run beside the grade. Each run's figures are compared
@@ -80,6 +83,10 @@ signoff: gds views
 	$(MAKE) scan_shift $(ECO_CHECKS) || status=1; \
 	$(MAKE) GRADE=1200 final_checks || status=1; \
 	$(MAKE) GRADE=1200 scan_shift || status=1; \
+	$(MAKE) sync_mtbf SYNC_MTBF_THREADS=7 REPORT_DIR=build/sync_mtbf/1.0 || status=1; \
+	$(MAKE) sync_mtbf_case REPORT_DIR=build/sync_mtbf/1.0 || status=1; \
+	$(MAKE) sync_mtbf $(ECO_MTBF) || status=1; \
+	$(MAKE) GRADE=1200 sync_mtbf REPORT_DIR=build/sync_mtbf/1.2 || status=1; \
 	mkdir -p build/signoff; \
 	{ signoff run $(SIGNOFF_CONFIG) -j $(SIDE_CORES) $(SIGNOFF_FLAGS) > build/signoff/release_1.0.log 2>&1; first=$$?; \
 	  signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIDE_CORES) $(SIGNOFF_FLAGS) > build/signoff/release_1.1.log 2>&1; \
