@@ -330,3 +330,28 @@ means the run did not reach that stage.
      - 0
      - 10,373 placed (grade)
      - r29_release_1_2.rst
+   * - r30
+     - commit 9761825, fresh clone on a new machine
+     - ``make release`` (192 min): the three layouts rebuilt as in r29, own
+       checks pass on all three; the release bars (goals, faults, record)
+       pass on all three, and each configuration fails ``--release`` on its
+       pending rows only; the sign-off refused the SRAM power again
+     - +57.3 (grade), +74.3 (1.1), +69.7 (1.0)
+     - 0
+     - +9.1 (grade), +9.6 (FF)
+     - 2 tracks (grade), 0
+     - 0
+     - 10,373 placed (grade)
+     - r30_release_bars.rst
+   * - r31
+     - commit 642103b, the layouts of r30
+     - ``make sync_mtbf`` on all three layouts: the APB crossing's data
+       synchronizers at SS, 2.8e9 years for eight copies of the grade and
+       1.7e13 years at 1066 MHz; the reset release gave no fit
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - r31_sync_mtbf.rst
