@@ -520,10 +520,15 @@ estimates from the kit's Liberty files unless a run is named.
      - The testbench is locked for this release and is not changed. The
        integration notes ask for an ``apb_pclk`` that is not derived from
        ``clk``, as before. The crossing's structure is checked by the
-       sign-off's crossing check, and the synchronizers' failure rate was
-       not computed.
-     - sign-off ``crossings`` on the grade
-     - listed weakness of the testbench
+       sign-off's crossing check. ``make sync_mtbf`` gives the failure rate
+       of the crossing's three data synchronizers from metastability fits
+       at SS and the routed layout's timing: 2.8e9 years for eight copies
+       of the grade, 1.7e13 years at 1066 MHz (r31). The release of the two
+       reset synchronizers gave no fit and is not computed.
+     - sign-off ``crossings`` on the grade; ``make sync_mtbf`` and ``make
+       sync_mtbf_case`` on each layout (r31)
+     - failure rate fixed for the data synchronizers; the bench's single
+       phase stays a listed weakness, and the reset release is open
    * - G10
      - The grade is the first synthesis of the invalidate from RTL. Its
        ECO put an AO32 into the tag valid bits' one-cycle loop at a cost of

@@ -345,6 +345,42 @@ In functional mode ``test_mode`` and ``scan_en`` must be 0. In scan modes
 ``test_mode`` is 1, which makes each reset synchronizer pass its raw reset, so
 the tester controls reset.
 
+Synchronizer failure rate
+-------------------------
+
+Three two-flop synchronizers carry the APB crossing: the request into
+``clk``, and the acknowledge and the core-in-reset flag into ``apb_pclk``.
+``make sync_mtbf`` gives their failure rate at SS from the time that each
+first stage has to resolve in the routed layout and from metastability fits
+of the first-stage flops in ngspice, with the request and acknowledge bounded
+at 100 toggles per microsecond and core resets at 1,000 per second (r31):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Request, time to resolve
+     - One block
+     - Eight copies
+   * - releases 1.0 and 1.1, 1066 MHz
+     - 808.7 ps
+     - 1.4e14 years
+     - 1.7e13 years
+   * - 1200 MHz grade
+     - 697.8 ps
+     - 2.2e10 years
+     - 2.8e9 years
+
+The acknowledge and the core-in-reset flag, on the 5 ns ``apb_pclk``, add
+nothing that shows at this precision. The release of the two reset
+synchronizers was not characterized (the simulation gave no fit), so their
+share is not included. The figures assume that the phase between the
+clocks is spread evenly, as it is for clocks from separate sources. An
+``apb_pclk`` derived from ``clk`` keeps one phase for ever, and at a phase
+inside the window the rate would be far higher; the testbench meets the
+crossing at nearly one phase at 0.833 ns (design review G9). Take
+``apb_pclk`` from a source of its own.
+
 Cache invalidate
 ----------------
 
