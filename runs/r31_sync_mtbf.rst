@@ -114,6 +114,18 @@ target passes only when all three fail for their own reason:
 
 The fit's own guards were seen to fail on real searches on the way (below).
 
+The steps as ``make signoff`` runs them
+---------------------------------------
+
+The four steps that ``make signoff`` now runs after the project's other
+checks (``make sync_mtbf`` on each layout with ``SYNC_MTBF_THREADS=7`` for
+the first, and ``make sync_mtbf_case`` on release 1.0's layout) ran in the
+clone of r30 at commit f587ecc, where the characterization was built afresh
+(15 minutes with seven jobs). They gave the fits and failure rates above,
+digit for digit, the three bad inputs failed as above, and all four steps
+ended with status 0. The whole ``make signoff`` target was not run again
+with these steps in it.
+
 Attempts that decided the method
 --------------------------------
 
