@@ -606,8 +606,9 @@ the top's share of the 3% is what the block leaves, about 0.5%.
 At 1200 MHz six core periods are 4.998 ns, so a 200 MHz ``apb_pclk`` moves
 only 2 ps against ``clk`` in each APB period. The crossing is correct at any
 phase, but ``apb_pclk`` should not be divided from the same source as ``clk``,
-where it would keep one phase against it for ever. The synchronizers'
-failure rate was not computed for either grade.
+where it would keep one phase against it for ever. The failure rate of
+the crossing's data synchronizers is given under Synchronizer failure rate
+(r31).
 
 SRAM model caveat
 -----------------
