@@ -6,7 +6,7 @@ SYNC_MTBF_SDC ?= $(if $(filter 1066,$(GRADE)),constraints/func.sdc,constraints/f
 SYNC_MTBF_THREADS ?= 4
 SYNC_MTBF_COMMAND = nice openroad -no_init -no_splash -threads $(SYNC_MTBF_THREADS) -exit scripts/sync_mtbf.tcl
 
-# metastability of the first-stage cells at SS, shared by every layout: seven searches of about 36
+# metastability of the first-stage cells at SS, shared by every layout: six searches of about 40
 # simulations each, about 15 minutes with seven jobs
 SYNC_SPICE_DIR := build/sync_mtbf
 SYNC_SPICE_RESULTS := $(SYNC_SPICE_DIR)/metastability.tsv
