@@ -150,11 +150,26 @@ Attempts that decided the method
   ``u_apb_reset`` on ``apb_pclk``) is therefore not computed; their first
   stages have 707.0 ps (grade) and 812.4 ps (1066 MHz) on ``clk`` and about
   4,874 ps on ``apb_pclk`` to resolve.
+* The reset search was run once more alone (14 minutes, the same figures)
+  and its runs read one by one. On the late side, where the flop stays in
+  reset, the four runs nearest the searched point (within 1.8e-16 s) took
+  the output below 10% of the swing 167.6 to 169.3 ps after the clock edge
+  and then back to the rail: the output pulses and the decision comes
+  later, on the side that the search does not fit. On the early side the
+  output falls 167.6 ps after the clock edge and stays. The fit, which takes one side and doubles its window,
+  cannot describe this release; a fit of each side's settling time, to the
+  last entry into a band around the final value, is the method that the
+  reset release needs, and was not built.
+* The data flops do not show this: none of their 93 runs on the late side
+  took the output across 10% of the swing, so the doubled window of the
+  early side is the larger of the two there.
 
 Open
 ----
 
-* The failure rate of the reset synchronizers' release, as above.
+* The failure rate of the reset synchronizers' release, as above: the
+  release pulses the output on the side that stays in reset, which the
+  one-sided fit cannot take.
 * The window and ``tau`` come from the kit's cell netlists and models in
   ngspice at one corner, with the cell's wire resistances shorted; they are
   not checked against another simulator or against silicon.
