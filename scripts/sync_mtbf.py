@@ -7,11 +7,10 @@ import sys
 SECONDS_PER_YEAR = 365.25 * 24 * 3600
 LOG10_E = math.log10(math.e)
 
-# the data synchronizers of the APB crossing; the reset synchronizers' release is not characterized
-# (scripts/sync_mtbf_spice.py), so their resolution time is only reported
-SYNCHRONIZERS = ["request_sync", "acknowledge_sync", "core_reset_sync"]
-RESET_SYNCHRONIZERS = ["core_reset", "apb_reset"]
-EVENT_EDGES = {"D": ["rise", "fall"]}
+# the data synchronizers of the APB crossing and the two reset synchronizers, whose event is the
+# release of the asynchronous reset
+SYNCHRONIZERS = ["request_sync", "acknowledge_sync", "core_reset_sync", "core_reset", "apb_reset"]
+EVENT_EDGES = {"D": ["rise", "fall"], "RESETN": ["release"]}
 STA_COLUMNS = ["synchronizer", "clock", "period_ps", "stage1_cell", "event_pin", "slack_ps", "clock_slew_ps",
                "event_slew_ps"]
 SPICE_COLUMNS = ["cell", "edge", "corner", "tau_s", "window_s", "clock_slew_s", "event_slew_s"]
@@ -27,6 +26,9 @@ def data_rates(apb_frequency, reset_rate):
         "acknowledge_sync": (apb_frequency / 2, "apb_pclk / 2"),
         # the core-in-reset flag rises and falls once with each core reset
         "core_reset_sync": (2 * reset_rate, "2 x resets"),
+        # each reset is released once
+        "core_reset": (reset_rate, "resets"),
+        "apb_reset": (reset_rate, "resets"),
     }
 
 
@@ -155,27 +157,21 @@ def main():
         if resolution <= 0:
             failures.append(f"{name}: no time to resolve (slack {resolution * 1e12:.1f} ps)")
 
-    for name in RESET_SYNCHRONIZERS:
-        if name in timing:
-            row = timing[name]
-            print(f"{name}: release of {row['stage1_cell']} on {row['clock']}, resolution time "
-                  f"{row['slack_ps']} ps, failure rate not computed (no fit of the release)")
     if failures:
         print("SYNC MTBF FAIL: " + "; ".join(failures))
         return 1
     block = log10_sum_of_inverses(logs)
     copies = block - math.log10(arguments.copies)
-    print(f"one block, data synchronizers: MTBF {power_of_ten(block)} years")
+    print(f"one block: MTBF {power_of_ten(block)} years")
     print(f"{arguments.copies} copies: MTBF {power_of_ten(copies)} years")
     target = math.log10(arguments.target_years)
     if copies < target:
-        print(f"SYNC MTBF FAIL: the crossing's {len(logs)} data synchronizers, {arguments.copies} copies "
+        print(f"SYNC MTBF FAIL: {len(logs)} synchronizers, {arguments.copies} copies "
               f"{power_of_ten(copies)} years at {arguments.corner}, "
               f"below {arguments.target_years:g} years")
         return 1
-    print(f"SYNC MTBF PASS: the crossing's {len(logs)} data synchronizers, {arguments.copies} copies "
-          f"{power_of_ten(copies)} years at {arguments.corner}, at least {arguments.target_years:g} years; "
-          f"reset release not computed")
+    print(f"SYNC MTBF PASS: {len(logs)} synchronizers, {arguments.copies} copies "
+          f"{power_of_ten(copies)} years at {arguments.corner}, at least {arguments.target_years:g} years")
     return 0
 
 

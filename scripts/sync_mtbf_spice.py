@@ -49,7 +49,9 @@ OPTIONS = "method=gear reltol=1e-6 abstol=1e-12 vntol=1e-7 chgtol=1e-18"
 # the offset is searched to this width, and only points at least FIT_FLOOR from the
 # metastable point are fitted, so the search error stays near 0.5% of the smallest distance.
 # Towards 1e-13 s the delay bends to its nominal value and the slope flattens, so the fit
-# stops at 1e-14 s and takes the slope of the deep end.
+# stops at 1e-14 s and takes the slope of the deep end. Closer than about 1e-17 s the
+# simulator's tolerance shows: a floor of 1.8e-18 s gave residuals above 10% of tau and
+# runs on the wrong side of the reset release's point.
 SEARCH_RESOLUTION = 1e-19
 FIT_FLOOR = 0.9e-17
 FIT_CEILING = 1.1e-14
@@ -59,6 +61,8 @@ MIN_POINTS = 8
 MIN_DECADES = 2.5
 MAX_RESIDUAL_SHARE = 0.1
 MAX_RUNS = 90
+BOUNDED_GROWTH = 1e-12
+BOUNDED_FROM = 1e-17
 
 
 def read_subcircuits(path):
@@ -226,10 +230,9 @@ class Deck:
             sources = [f"Vse se 0 0", f"Vsi si 0 0", f"Vd d 0 {pwl(data)}"]
             instance = f"Xflop 0 vdd clk se d si qn {self.cell}"
             expect_low = self.edge == "rise"
-        # the output counts as resolved when it has crossed 90% of the swing for the last time: a
-        # metastable master can hold the output near mid-rail, past its 50% point, for long after
-        crossing = "fall" if expect_low else "rise"
-        settled = 0.1 * vdd if expect_low else 0.9 * vdd
+        # the output counts as settled at its last entry into the band of 10% of the swing around
+        # its final value: a metastable master can hold the output near mid-rail, past its 50%
+        # point, for long after, and on the side that keeps the old value it can pulse and return
         return "\n".join([
             f"* metastability of {self.cell}, {self.edge} at {self.corner}",
             f".include {(self.folder.parent / 'cells.sp').resolve()}",
@@ -243,7 +246,8 @@ class Deck:
             f"Xload 0 vdd qn load {self.load_cell}",
             f".tran {MAX_STEP:g} {end:g} 0 {MAX_STEP:g}",
             f".meas tran clock_edge when v(clk)={vdd / 2} rise=2",
-            f".meas tran output_edge when v(qn)={settled:g} {crossing}=LAST",
+            f".meas tran low_entry when v(qn)={0.1 * vdd:g} fall=LAST",
+            f".meas tran high_entry when v(qn)={0.9 * vdd:g} rise=LAST",
             f".meas tran final_output find v(qn) at={end - 1e-12:g}",
             ".end",
             "",
@@ -261,22 +265,25 @@ class Deck:
         (self.folder / f"run{self.runs:03d}.log").write_text(
             "\n".join(line for line in log.splitlines() if "Reference value" not in line))
         values = {}
-        for name in ("clock_edge", "output_edge", "final_output"):
+        for name in ("clock_edge", "low_entry", "high_entry", "final_output"):
             found = re.search(rf"^{name}\s*=\s*([-0-9.eE+]+)", log, re.MULTILINE)
             values[name] = float(found.group(1)) if found else None
         if values["clock_edge"] is None or values["final_output"] is None:
             raise RuntimeError(f"{deck}: the simulation gave no result, see {deck.with_suffix('.log')}")
         final = values["final_output"]
         if abs(final - self.voltage / 2) < 0.25 * self.voltage:
-            # still undecided at the end of the window, which is counted as not switched
-            switched = False
-        else:
-            switched = (final < self.voltage / 2) == expect_low
+            # still undecided at the end of the window
+            raise RuntimeError(f"{deck}: the output is at {final:.3f} V at the end of the window")
+        final_low = final < self.voltage / 2
+        switched = final_low == expect_low
+        # settling time: the last entry into the final value's band after the clock edge; None when
+        # the output stayed in that band, which only the side that keeps the old value may do
+        entry = values["low_entry"] if final_low else values["high_entry"]
         delay = None
-        if switched:
-            if values["output_edge"] is None or values["output_edge"] < values["clock_edge"]:
-                raise RuntimeError(f"{deck}: the output switched with no edge after the clock")
-            delay = values["output_edge"] - values["clock_edge"]
+        if entry is not None and entry > values["clock_edge"]:
+            delay = entry - values["clock_edge"]
+        if switched and delay is None:
+            raise RuntimeError(f"{deck}: the output switched with no edge after the clock")
         return switched, delay
 
 
@@ -300,38 +307,68 @@ def search(job):
     switched, _ = deck.simulate(late)
     if switched:
         return {"job": job, "error": f"a switch with the event {-late * 1e12:.0f} ps after the clock"}
-    points = []
+    points = {"early": [], "late": []}
     while early - late > SEARCH_RESOLUTION and deck.runs < MAX_RUNS:
         middle = (early + late) / 2
         switched, delay = deck.simulate(middle)
         if switched:
             early = middle
-            points.append((middle, delay))
+            points["early"].append((middle, delay))
         else:
             late = middle
+            points["late"].append((middle, delay))
     if early - late > SEARCH_RESOLUTION:
         return {"job": job, "error": f"search stopped at {early - late:.1e} s after {deck.runs} runs"}
     metastable = (early + late) / 2
 
-    # three points a decade across the fitted span, where the search left none that the fit takes
-    for distance in FIT_TARGETS:
-        if any(max(distance / TARGET_SPREAD, FIT_FLOOR) <= offset - metastable
-               <= min(distance * TARGET_SPREAD, FIT_CEILING)
-               for offset, _ in points):
-            continue
-        switched, delay = deck.simulate(metastable + distance)
-        if not switched:
-            return {"job": job, "error": f"no switch {distance:.0e} s before the metastable point"}
-        points.append((metastable + distance, delay))
-
-    samples = sorted((offset - metastable, delay) for offset, delay in points)
-    with open(folder / "points.tsv", "w") as out:
-        out.write("distance_s\tclock_to_output_s\n")
-        for distance, delay in samples:
-            out.write(f"{distance:.6e}\t{delay:.6e}\n")
-    fitted = [(d, t) for d, t in samples if FIT_FLOOR <= d <= FIT_CEILING]
+    # three points a decade across the fitted span on each side, where the search left none that
+    # the fit takes; on the side that keeps the old value a run may leave the output settled
+    sides = {}
+    for side, sign in (("early", 1), ("late", -1)):
+        for distance in FIT_TARGETS:
+            if any(max(distance / TARGET_SPREAD, FIT_FLOOR) <= sign * (offset - metastable)
+                   <= min(distance * TARGET_SPREAD, FIT_CEILING)
+                   for offset, _ in points[side]):
+                continue
+            switched, delay = deck.simulate(metastable + sign * distance)
+            if switched != (side == "early"):
+                return {"job": job, "error": f"the run {distance:.0e} s on the {side} side of the metastable point "
+                        f"{'did not switch' if side == 'early' else 'switched'}"}
+            points[side].append((metastable + sign * distance, delay))
+        samples = sorted((sign * (offset - metastable), delay) for offset, delay in points[side])
+        with open(folder / f"points_{side}.tsv", "w") as out:
+            out.write("distance_s\tsettling_s\n")
+            for distance, delay in samples:
+                out.write(f"{distance:.6e}\t{'settled' if delay is None else f'{delay:.6e}'}\n")
+        sides[side] = samples
     return {"job": job, "metastable": metastable, "width": early - late, "nominal": nominal,
-            "samples": samples, "fitted": fitted, "runs": deck.runs}
+            "sides": sides, "runs": deck.runs}
+
+
+def judge_side(samples):
+    """How one side of the metastable point resolves.
+
+    'settled': no run left the final value's band after the clock edge.
+    'mixed': runs that left the band and runs that did not lie between each other.
+    'bounded': the settling time grows by less than BOUNDED_GROWTH from BOUNDED_FROM to the nearest
+    run of the search, over at least two decades, where a log law with any tau above
+    BOUNDED_GROWTH / ln(100) would add more; such a side does not resolve late.
+    Otherwise the side is fitted.
+    """
+    near = [(d, t) for d, t in samples if d <= FIT_CEILING]
+    moved = [(d, t) for d, t in near if t is not None]
+    if not moved:
+        return "settled", None
+    # a side that keeps the old value pulses only near the point: every run nearer than the
+    # farthest pulse must pulse too
+    reach = max(d for d, _ in moved)
+    if any(t is None for d, t in near if d <= reach):
+        return "mixed", None
+    nearest = min(moved)
+    floor = [t for d, t in moved if BOUNDED_FROM / TARGET_SPREAD <= d <= BOUNDED_FROM * TARGET_SPREAD]
+    if floor and nearest[0] <= BOUNDED_FROM / 100 and nearest[1] - max(floor) < BOUNDED_GROWTH:
+        return "bounded", None
+    return "fitted", [(d, t) for d, t in moved if FIT_FLOOR <= d <= FIT_CEILING]
 
 
 def fit(points):
@@ -354,9 +391,7 @@ def main():
     # the failure rate is stated at SS; at TT the simulator finds no operating point for the LVT
     # flops, so TT is characterized only on request
     parser.add_argument("--corners", default="SS")
-    # the release of an asynchronous reset gives no fit: from about 1e-17 s of its boundary on, the
-    # delay stays flat at the tolerance of the simulator, so it is characterized only on request
-    parser.add_argument("--cells", default=",".join(cell for cell, kind in CELLS.items() if kind == "data"))
+    parser.add_argument("--cells", default=",".join(CELLS))
     parser.add_argument("--jobs", type=int, default=4)
     arguments = parser.parse_args()
 
@@ -397,36 +432,58 @@ def main():
                 failures.append(f"{label}: {result['error']}")
                 print(f"{label}: {result['error']}")
                 continue
-            fitted = result["fitted"]
-            decades = math.log10(max(d for d, _ in fitted) / min(d for d, _ in fitted)) if fitted else 0.0
-            if len(fitted) < MIN_POINTS or decades < MIN_DECADES:
-                failures.append(f"{label}: {len(fitted)} points over {decades:.1f} decades to fit")
-                print(f"{label}: {len(fitted)} points over {decades:.1f} decades, too few to fit")
+            nominal = result["nominal"]
+            fits = []
+            states = []
+            for side in ("early", "late"):
+                state, fitted = judge_side(result["sides"][side])
+                states.append(f"{side} {state}")
+                if state == "mixed":
+                    failures.append(f"{label}: on the {side} side some runs near the point leave the output "
+                                    f"settled and some do not")
+                    continue
+                if state != "fitted":
+                    continue
+                decades = math.log10(max(d for d, _ in fitted) / min(d for d, _ in fitted)) if fitted else 0.0
+                if len(fitted) < MIN_POINTS or decades < MIN_DECADES:
+                    failures.append(f"{label}: {len(fitted)} points over {decades:.1f} decades to fit on the {side} side")
+                    continue
+                tau, intercept, residual = fit(fitted)
+                # offsets within window * exp(-t / tau) of the metastable point on this side leave
+                # the output settled at least t later than its nominal delay
+                window = math.exp((intercept - nominal) / tau)
+                print(f"{label} {side}: tau {tau * 1e12:.3f} ps, window {window:.3e} s, nominal {nominal * 1e12:.1f} ps, "
+                      f"residual {residual * 1e12:.3f} ps, {len(fitted)} points over {decades:.1f} decades")
+                if not tau > 0:
+                    failures.append(f"{label} {side}: tau {tau:.3e} s is not positive")
+                if not residual <= MAX_RESIDUAL_SHARE * tau:
+                    failures.append(f"{label} {side}: fit residual {residual * 1e12:.3f} ps above "
+                                    f"{MAX_RESIDUAL_SHARE:.0%} of tau")
+                fits.append((tau, window, residual, fitted))
+            if not fits:
+                failures.append(f"{label}: no side of the metastable point was fitted ({', '.join(states)})")
                 continue
-            tau, intercept, residual = fit(fitted)
-            # offsets within window * exp(-t / tau) of the metastable point, on either side, leave
-            # the output at least t later than its nominal delay
-            window = 2 * math.exp((intercept - result["nominal"]) / tau)
-            print(f"{label}: tau {tau * 1e12:.3f} ps, window {window:.3e} s, nominal {result['nominal'] * 1e12:.1f} ps, "
-                  f"residual {residual * 1e12:.3f} ps, {len(fitted)} points over {decades:.1f} decades, "
-                  f"{result['runs']} runs")
-            if not tau > 0:
-                failures.append(f"{label}: tau {tau:.3e} s is not positive")
-            if not residual <= MAX_RESIDUAL_SHARE * tau:
-                failures.append(f"{label}: fit residual {residual * 1e12:.3f} ps above {MAX_RESIDUAL_SHARE:.0%} of tau")
-            rows.append((cell, edge, corner, tau, window, result["nominal"], residual, len(fitted),
-                         min(d for d, _ in fitted), max(d for d, _ in fitted), result["metastable"],
-                         CLOCK_SLEW, EVENT_SLEW[CELLS[cell]]))
+            # both sides together, bounded by the longer tau: for t >= 0 each side's
+            # window * exp(-t / tau) is at most its window * exp(-t / longest tau)
+            tau = max(f[0] for f in fits)
+            window = sum(f[1] for f in fits)
+            residual = max(f[2] for f in fits)
+            every = [point for f in fits for point in f[3]]
+            print(f"{label}: tau {tau * 1e12:.3f} ps, window {window:.3e} s, nominal {nominal * 1e12:.1f} ps "
+                  f"({', '.join(states)}), {result['runs']} runs")
+            rows.append((cell, edge, corner, tau, window, nominal, residual, len(every),
+                         min(d for d, _ in every), max(d for d, _ in every), result["metastable"],
+                         CLOCK_SLEW, EVENT_SLEW[CELLS[cell]], "; ".join(states)))
 
     if failures:
         print("SYNC SPICE FAIL: " + "; ".join(failures))
         return 1
     with open(output, "w") as out:
         out.write("cell\tedge\tcorner\ttau_s\twindow_s\tnominal_s\tresidual_s\tpoints\t"
-                  "nearest_s\tfarthest_s\tmetastable_offset_s\tclock_slew_s\tevent_slew_s\n")
+                  "nearest_s\tfarthest_s\tmetastable_offset_s\tclock_slew_s\tevent_slew_s\tsides\n")
         for row in rows:
             out.write("\t".join([*row[:3], *(f"{v:.6e}" for v in row[3:7]), str(row[7]),
-                                 *(f"{v:.6e}" for v in row[8:])]) + "\n")
+                                 *(f"{v:.6e}" for v in row[8:13]), row[13]]) + "\n")
     print(f"SYNC SPICE PASS: {len(rows)} fits written to {output}")
     return 0
 
