@@ -520,15 +520,16 @@ estimates from the kit's Liberty files unless a run is named.
      - The testbench is locked for this release and is not changed. The
        integration notes ask for an ``apb_pclk`` that is not derived from
        ``clk``, as before. The crossing's structure is checked by the
-       sign-off's crossing check. ``make sync_mtbf`` gives the failure rate
-       of the crossing's three data synchronizers from metastability fits
-       at SS and the routed layout's timing: 2.8e9 years for eight copies
-       of the grade, 1.7e13 years at 1066 MHz (r31). The release of the two
-       reset synchronizers gave no fit and is not computed.
+       sign-off's crossing check. ``make sync_mtbf`` computes the failure
+       rate of every synchronizer from metastability fits at SS and the
+       routed layout's timing. It fails: one side of one flop cannot be
+       fitted (r32). Estimates from the fits that pass are about 1.3e6
+       years for eight copies of the grade and 2.1e9 years at 1066 MHz;
+       r31's one-sided figures understated the rate.
      - sign-off ``crossings`` on the grade; ``make sync_mtbf`` and ``make
-       sync_mtbf_case`` on each layout (r31)
-     - failure rate fixed for the data synchronizers; the bench's single
-       phase stays a listed weakness, and the reset release is open
+       sync_mtbf_case`` on each layout (r31, r32)
+     - open: the failure rate check fails (listed miss), and the bench's
+       single phase stays a listed weakness
    * - G10
      - The grade is the first synthesis of the invalidate from RTL. Its
        ECO put an AO32 into the tag valid bits' one-cycle loop at a cost of

@@ -349,37 +349,36 @@ Synchronizer failure rate
 -------------------------
 
 Three two-flop synchronizers carry the APB crossing: the request into
-``clk``, and the acknowledge and the core-in-reset flag into ``apb_pclk``.
-``make sync_mtbf`` gives their failure rate at SS from the time that each
-first stage has to resolve in the routed layout and from metastability fits
-of the first-stage flops in ngspice, with the request and acknowledge bounded
-at 100 toggles per microsecond and core resets at 1,000 per second (r31):
+``clk``, and the acknowledge and the core-in-reset flag into ``apb_pclk``;
+two more release the resets. ``make sync_mtbf`` computes their failure rate
+at SS from the time that each first stage has to resolve in the routed
+layout and from metastability fits of the first-stage flops in ngspice,
+with the request and acknowledge bounded at 100 toggles per microsecond and
+resets at 1,000 per second. The check fails at present, because one side of
+one flop cannot be fitted (r32), so these are estimates from the fits that
+pass:
 
 .. list-table::
    :header-rows: 1
 
    * - Layout
      - Request, time to resolve
-     - One block
-     - Eight copies
+     - Eight copies (estimate)
    * - releases 1.0 and 1.1, 1066 MHz
      - 808.7 ps
-     - 1.4e14 years
-     - 1.7e13 years
+     - about 2.1e9 years
    * - 1200 MHz grade
      - 697.8 ps
-     - 2.2e10 years
-     - 2.8e9 years
+     - about 1.3e6 years
 
-The acknowledge and the core-in-reset flag, on the 5 ns ``apb_pclk``, add
-nothing that shows at this precision. The release of the two reset
-synchronizers was not characterized (the simulation gave no fit), so their
-share is not included. The figures assume that the phase between the
-clocks is spread evenly, as it is for clocks from separate sources. An
-``apb_pclk`` derived from ``clk`` keeps one phase for ever, and at a phase
-inside the window the rate would be far higher; the testbench meets the
-crossing at nearly one phase at 0.833 ns (design review G9). Take
-``apb_pclk`` from a source of its own.
+The request synchronizer on ``clk`` sets the rate; the others, on the 5 ns
+``apb_pclk`` or bounded by the reset rate, add nothing that shows at this
+precision. The figures assume that the phase between the clocks is spread
+evenly, as it is for clocks from separate sources. An ``apb_pclk`` derived
+from ``clk`` keeps one phase for ever, and at a phase inside the window the
+rate would be far higher; the testbench meets the crossing at nearly one
+phase at 0.833 ns (design review G9). Take ``apb_pclk`` from a source of its
+own.
 
 Cache invalidate
 ----------------
@@ -606,9 +605,8 @@ the top's share of the 3% is what the block leaves, about 0.5%.
 At 1200 MHz six core periods are 4.998 ns, so a 200 MHz ``apb_pclk`` moves
 only 2 ps against ``clk`` in each APB period. The crossing is correct at any
 phase, but ``apb_pclk`` should not be divided from the same source as ``clk``,
-where it would keep one phase against it for ever. The failure rate of
-the crossing's data synchronizers is given under Synchronizer failure rate
-(r31).
+where it would keep one phase against it for ever. The synchronizers'
+failure rate is estimated under Synchronizer failure rate (r32).
 
 SRAM model caveat
 -----------------

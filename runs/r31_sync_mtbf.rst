@@ -11,6 +11,10 @@ copies (the specification sets no failure rate).
 The scripts are those of commit 642103b; the layouts are those that run r30
 built from commit 9761825 (DEFs byte-identical to those of r29).
 
+Run r32 found that the side of the metastable point that this run left out
+resolves more slowly, so the failure rates below understate the rate; r32
+gives the two-sided characterization and its estimates.
+
 Method
 ------
 

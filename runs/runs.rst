@@ -347,7 +347,8 @@ means the run did not reach that stage.
      - commit 642103b, the layouts of r30
      - ``make sync_mtbf`` on all three layouts: the APB crossing's data
        synchronizers at SS, 2.8e9 years for eight copies of the grade and
-       1.7e13 years at 1066 MHz; the reset release gave no fit
+       1.7e13 years at 1066 MHz; the reset release gave no fit (figures
+       understated, see r32)
      - --
      - --
      - --
@@ -355,3 +356,16 @@ means the run did not reach that stage.
      - --
      - --
      - r31_sync_mtbf.rst
+   * - r32
+     - commit 2a50c44, the layouts of r30
+     - both sides of each flop's metastable point: the side that keeps the
+       old value resolves more slowly; one side cannot be fitted, so ``make
+       sync_mtbf`` fails; estimates 1.3e6 years (grade) and 2.1e9 years
+       (1066 MHz) for eight copies
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - r32_sync_mtbf_two_sides.rst
