@@ -40,6 +40,9 @@ rising edge of its clock after the pin rises. Every valid and ready output is
 forced low by the asynchronously asserted synchronized reset, so no handshake
 completes on the edge that applies reset.
 
+``apb_pclk`` may stop between APB transfers, or stay stopped with
+``apb_presetn`` low, while texture traffic runs. The core does not need it.
+
 Ports
 -----
 
@@ -227,8 +230,8 @@ Quad result
 Results leave in completion order, which need not be the order of the
 requests. Tags are not checked for uniqueness: a shader core that reuses a tag
 while a quad with that tag is in flight must match results by order of its own.
-``sc_res_data`` is held stable while ``sc_res_valid`` is high and
-``sc_res_ready`` is low.
+Once raised, ``sc_res_valid`` stays high and ``sc_res_data`` unchanged until
+the result is taken or a core reset is applied.
 
 Sampling
 --------
@@ -270,15 +273,17 @@ texel (x, y) of level l after wrapping, the tile address is
 
 ``base + offset(l) + (y >> 3) * max(1, width_l / 8) + (x >> 3)``
 
-where offset(l) is the number of tiles of levels 0 to l-1.
+where offset(l) is the number of tiles of levels 0 to l-1. The sum is taken
+modulo 2^35.
 
 Tile request and fill
 ---------------------
 
 A tile request is taken when ``l2_req_valid`` and ``l2_req_ready`` are both
 high. ``l2_req_data[34:0]`` is the tile address and ``l2_req_data[39:35]`` is
-the fill ID. A fill ID is never reused until the four beats of its previous
-request have been taken.
+the fill ID. Once raised, ``l2_req_valid`` stays high and ``l2_req_data``
+unchanged until the request is taken or a core reset is applied. A fill ID is
+never reused until the four beats of its previous request have been taken.
 
 The L2 returns each requested tile as four beats on the fill port, each a 4x4
 quarter. ``l2_fill_beat[0]`` selects the right half (x 4 to 7) and
@@ -287,8 +292,10 @@ quarter. ``l2_fill_beat[0]`` selects the right half (x 4 to 7) and
 interleave in any order and each ID gets exactly four beats, one of each
 quarter, in any order. A beat is taken when ``l2_fill_valid`` and
 ``l2_fill_ready`` are both high; the fill register holds one beat and
-``l2_fill_ready`` stays low while it is full. A beat whose ID has no request
-outstanding, or whose quarter was already written, is taken and dropped.
+``l2_fill_ready`` stays low while it is full. The L2 sends beats only for
+requests that it has taken. A beat whose ID no tile awaits (no request queued,
+offered or outstanding, as after a core reset), or whose quarter was already
+written, is taken and dropped.
 
 Registers
 ---------
@@ -343,9 +350,10 @@ y. ``width_log2`` and ``height_log2`` give the level-0 size as a power of two
 from 1 to 1024; a value above 10 is stored as 10.
 
 A write of ``DESCn_LO`` is staged; descriptor n takes both words at once when
-``DESCn_HI`` is written. A read of ``DESCn_LO`` returns the low word in use,
-not the staged one. A quad samples the descriptor that was in use when the
-quad was accepted, for all its passes and replays.
+``DESCn_HI`` is written. The staged word is kept after the commit, so a later
+``DESCn_HI`` write alone commits it again. A read of ``DESCn_LO`` returns the
+low word in use, not the staged one. A quad samples the descriptor that was
+in use when the quad was accepted, for all its passes and replays.
 
 A window looks up each distinct tile that holds a texel it serves, that is a
 texel of the pass inside the window and not served by an earlier window or
@@ -409,11 +417,16 @@ Throughput and latency
 ----------------------
 
 On hits, the unit takes one bilinear or point quad every two cycles when its
-footprint fits one 3x3 window, and one trilinear quad every four cycles. A
-hitting bilinear quad returns within 18 cycles of its request handshake when
-the result port is not stalled. The footprint of a quad fits one window when
-its texels span at most three columns and three rows before wrapping; a quad
-that needs more windows costs one merge cycle for each extra window.
+footprint fits one 3x3 window, and one trilinear quad every four cycles. The
+footprint of a quad fits one window when its texels span at most three columns
+and three rows before wrapping. A stream of hitting bilinear quads that need k
+windows each takes at most k + 1 cycles a quad.
+
+A hitting bilinear quad that meets no other quad in the unit returns within
+18 cycles of its request handshake when the result port is not stalled. Every
+accepted quad that no core reset drops returns once the L2 has answered its
+tile requests and the result port takes results, but no bound in cycles is
+given for it.
 
 The number of quads waiting for fills is bounded by the texel register file,
 not by the hit path.
@@ -429,11 +442,13 @@ Core reset (``rst_n``):
 * ``sc_req_ready``, ``sc_res_valid``, ``l2_req_valid`` and ``l2_fill_ready``
   are low from the edge that applies reset until the logic has left it;
 * the L2 side shares ``clk`` and ``rst_n``, so outstanding tile requests are
-  abandoned by both sides; a beat offered after reset whose ID has no request
-  outstanding is taken and dropped;
-* while the APB domain sees the core in reset, which lasts at least three
-  ``apb_pclk`` periods after the core domain has seen its reset, a new APB
-  transfer ends at once with ``apb_pslverr`` high and has no effect;
+  abandoned by both sides;
+* the core reset reaches the APB domain through a two-flop synchronizer and
+  is held there for three more ``apb_pclk`` cycles, so the APB domain sees the
+  core in reset until at most seven ``apb_pclk`` periods after the core logic
+  has left reset. Until then a new APB transfer ends at once with
+  ``apb_pslverr`` high and has no effect, and a transfer set up later is
+  served normally;
 * a transfer whose request had already crossed when the core reset came, or
   which the core sees while in reset or still up when its reset ends, is
   answered by the core with ``apb_pslverr`` high and no effect, with the usual
@@ -507,7 +522,7 @@ Requests that meet
        which the core acts on the invalidate
      - each implies ``STATUS.busy`` in the cycle before, so the write is
        refused and the look-up, allocation or beat is served as usual
-   * - fill beat with no request outstanding in that cycle
+   * - fill beat whose ID no tile awaits in that cycle
      - taken and dropped, as at any time, without filling the fill register;
        it does not make the unit busy, so the write is judged as if it had
        not come

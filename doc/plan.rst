@@ -155,9 +155,9 @@ Pipeline
 
 The register file read and a lerp do not fit one 0.938 ns stage at SS, so the
 lanes read in a stage of their own (LR). That is the one stage the latency
-budget allowed: a hitting one-window quad returns in 15 cycles, and one that
-needs four windows keeps MG three cycles longer and returns in 18, the limit.
-No further stage can be added on the hit path.
+budget allowed: a lone hitting one-window quad returns in 15 cycles, and one
+that needs four windows keeps MG three cycles longer and returns in 18, the
+limit. No further stage can be added on the hit path.
 
 Throughput on hits is set by the lanes. Two lanes take one pixel a cycle each,
 so a bilinear or point quad takes two cycles and a trilinear quad four (two
@@ -313,8 +313,8 @@ cycle are ORed in, but none can occur: a quad accepted in the cycle before the
 write was acted on reaches the tag stage five cycles after it. The written
 beat flags, addresses and round-robin pointers are left as they are, since a
 tile that is not valid is neither hit nor pending, and an allocation clears
-its beat flags. A fill beat that arrives for a cleared tile finds no request
-outstanding, so it is taken and dropped, as before.
+its beat flags. A fill beat that arrives for a cleared tile finds no tile
+awaiting it, so it is taken and dropped, as before.
 
 The invalidate register, the busy flag and the 32 valid bits are clocked by
 the ungated ``clk``, so the clear is written in an idle unit, in which every
