@@ -1,6 +1,6 @@
 diff -ru a/rtl/genista_tex.sv b/rtl/genista_tex.sv
---- a/rtl/genista_tex.sv	2026-12-20 20:52:51.139752193 +0000
-+++ b/rtl/genista_tex.sv	2026-12-20 20:52:57.030459313 +0000
+--- a/rtl/genista_tex.sv	2026-12-21 22:13:47.394795542 +0000
++++ b/rtl/genista_tex.sv	2026-12-21 22:13:47.400752176 +0000
 @@ -141,6 +141,7 @@
    logic [2:0]        hit_count;
    logic [2:0]        miss_count;
@@ -28,8 +28,8 @@ diff -ru a/rtl/genista_tex.sv b/rtl/genista_tex.sv
  
    // no handshake completes while the core is in reset
 diff -ru a/rtl/tex_apb.sv b/rtl/tex_apb.sv
---- a/rtl/tex_apb.sv	2026-12-20 20:52:51.139872393 +0000
-+++ b/rtl/tex_apb.sv	2026-12-20 20:52:57.029794149 +0000
+--- a/rtl/tex_apb.sv	2026-12-21 22:13:47.392868196 +0000
++++ b/rtl/tex_apb.sv	2026-12-21 22:13:47.401008857 +0000
 @@ -19,7 +19,8 @@
    output descriptor_t [7:0] descriptors,
    input  logic [2:0]        hit_count,
@@ -51,8 +51,8 @@ diff -ru a/rtl/tex_apb.sv b/rtl/tex_apb.sv
  
  endmodule
 diff -ru a/rtl/tex_cache.sv b/rtl/tex_cache.sv
---- a/rtl/tex_cache.sv	2026-12-20 20:52:51.139938142 +0000
-+++ b/rtl/tex_cache.sv	2026-12-20 20:53:00.626851659 +0000
+--- a/rtl/tex_cache.sv	2026-12-21 22:13:47.393007708 +0000
++++ b/rtl/tex_cache.sv	2026-12-21 22:13:47.401173045 +0000
 @@ -25,6 +25,7 @@
    output logic [7:0][63:0]   capture,
    output logic [2:0]         hit_count,
@@ -70,8 +70,8 @@ diff -ru a/rtl/tex_cache.sv b/rtl/tex_cache.sv
      .fill_beat        (fill_beat),
      .query_id         (l2_fill_id),
 diff -ru a/rtl/tex_registers.sv b/rtl/tex_registers.sv
---- a/rtl/tex_registers.sv	2026-12-20 20:52:51.140510933 +0000
-+++ b/rtl/tex_registers.sv	2026-12-20 20:52:57.029402961 +0000
+--- a/rtl/tex_registers.sv	2026-12-21 22:13:47.394247544 +0000
++++ b/rtl/tex_registers.sv	2026-12-21 22:13:47.401348705 +0000
 @@ -16,7 +16,8 @@
    output descriptor_t [7:0] descriptors,
    input  logic [2:0]        hit_count,
@@ -148,8 +148,8 @@ diff -ru a/rtl/tex_registers.sv b/rtl/tex_registers.sv
  
    assign read_data  = snapshot_data;
 diff -ru a/rtl/tex_tag_array.sv b/rtl/tex_tag_array.sv
---- a/rtl/tex_tag_array.sv	2026-12-20 20:52:51.140705467 +0000
-+++ b/rtl/tex_tag_array.sv	2026-12-20 20:53:00.627727014 +0000
+--- a/rtl/tex_tag_array.sv	2026-12-21 22:13:47.394584356 +0000
++++ b/rtl/tex_tag_array.sv	2026-12-21 22:13:47.401569359 +0000
 @@ -20,6 +20,7 @@
    input  logic [7:0][1:0]           ta_macro_word,
    input  logic [TAGS-1:0]           ta_candidate,
@@ -158,7 +158,7 @@ diff -ru a/rtl/tex_tag_array.sv b/rtl/tex_tag_array.sv
  
    input  logic [4:0]                fill_id,
    input  logic [1:0]                fill_beat,
-@@ -151,7 +152,7 @@
+@@ -160,7 +161,7 @@
        looked_up <= '0;
        rotation  <= '0;
      end else begin

@@ -90,6 +90,7 @@ module tex_control
   logic                           keep_generation;
   logic                           taken_valid;
   logic [ENTRY_W-1:0]             taken_entry;
+  logic                           taken_generation;
   logic                           target_valid;
   logic [ENTRY_W-1:0]             target_entry;
   logic                           target_generation;
@@ -155,6 +156,7 @@ module tex_control
     .keep_generation      (keep_generation),
     .taken_valid          (taken_valid),
     .taken_entry          (taken_entry),
+    .taken_generation     (taken_generation),
     .target_valid         (target_valid),
     .target_entry         (target_entry),
     .target_generation    (target_generation),
@@ -200,6 +202,7 @@ module tex_control
     .keep_generation      (keep_generation),
     .taken_valid          (taken_valid),
     .taken_entry          (taken_entry),
+    .taken_generation     (taken_generation),
     .target_valid         (target_valid),
     .target_entry         (target_entry),
     .target_generation    (target_generation),

@@ -152,7 +152,12 @@ module tex_datapath
 
   assign result_write = stage_valid[3] & (stage[3].kind == LANE_SINGLE || stage[3].kind == LANE_SECOND);
 
-  tex_result_port u_result_port (
+  // twelve quads of result queue keep the lanes running through a result-port stall
+  // of twelve cycles, so that the hits beside quads that hold entries for fills
+  // are not slowed by the entries that those quads take
+  tex_result_port #(
+    .DEPTH (12)
+  ) u_result_port (
     .clk         (clk),
     .rst_n       (rst_n),
     .test_en     (test_en),

@@ -50,6 +50,7 @@ module tex_entry_control
   input  logic                            keep_generation,
   input  logic                            taken_valid,
   input  logic [ENTRY_W-1:0]              taken_entry,
+  input  logic                            taken_generation,
   input  logic                            target_valid,
   input  logic [ENTRY_W-1:0]              target_entry,
   input  logic                            target_generation,
@@ -318,7 +319,7 @@ module tex_entry_control
           kept[e] <= 1'b1;
         end
 
-        if (taken_valid && taken_entry == ENTRY_W'(e)) begin
+        if (taken_valid && taken_entry == ENTRY_W'(e) && taken_generation == generation[e]) begin
           taken[e] <= 1'b1;
         end
 

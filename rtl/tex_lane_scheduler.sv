@@ -25,6 +25,7 @@ module tex_lane_scheduler
   output logic                            keep_generation,
   output logic                            taken_valid,
   output logic [ENTRY_W-1:0]              taken_entry,
+  output logic                            taken_generation,
   output logic                            target_valid,
   output logic [ENTRY_W-1:0]              target_entry,
   output logic                            target_generation,
@@ -103,6 +104,7 @@ module tex_lane_scheduler
 
   logic                 last_first_valid;
   logic [ENTRY_W-1:0]   last_first_entry;
+  logic                 last_first_generation;
   logic                 command_generation;
 
   // start of the staged job
@@ -125,12 +127,15 @@ module tex_lane_scheduler
   assign texels_ready = ((stage_needed & ~(stage_written | stage_xbar)) == '0);
 
   // a pass two's stored pass-one results are in its own entry, or in its pass
-  // one's entry when pass one's job started before pass two was admitted
+  // one's entry when pass one's job started before pass two was admitted. an entry
+  // is known by its number and generation bit, which repeat once the entry has
+  // changed hands twice, so each compare is made only while the entry is held by
+  // the quad: a kept pass one is not freed before its pass two has taken its results.
   always_comb begin
     results_ready = stage_results;
     for (int e = 0; e < TRF_DEPTH; e++) begin
       if (stage_elsewhere) begin
-        if (stage_partner == ENTRY_W'(e) && results_written[e]) begin
+        if (stage_partner == ENTRY_W'(e) && generation[e] == stage_partner_generation && results_written[e]) begin
           results_ready = 1'b1;
         end
       end else if (stage_entry == ENTRY_W'(e) && generation[e] == stage_generation && results_written[e]) begin
@@ -139,7 +144,7 @@ module tex_lane_scheduler
     end
   end
 
-  assign forward = last_first_valid && last_first_entry == stage_entry;
+  assign forward = last_first_valid && last_first_entry == stage_entry && last_first_generation == stage_generation;
 
   // where pass one's results go, fixed when its job starts
   logic [ENTRY_W-1:0] stage_target;
@@ -155,8 +160,9 @@ module tex_lane_scheduler
   assign keep_entry      = stage_entry;
   assign keep_generation = stage_generation;
 
-  assign taken_valid = start && stage_kind == LANE_SECOND && !forward && stage_elsewhere;
-  assign taken_entry = stage_partner;
+  assign taken_valid      = start && stage_kind == LANE_SECOND && !forward && stage_elsewhere;
+  assign taken_entry      = stage_partner;
+  assign taken_generation = stage_partner_generation;
 
   assign target_valid      = start && stage_kind == LANE_FIRST;
   assign target_entry      = stage_target;
@@ -182,7 +188,8 @@ module tex_lane_scheduler
     if (stage_kind != LANE_SECOND || results_ready) begin
       second_due = 1'b1;
     end else if (active_left == 2'd1) begin
-      second_due = active_kind == LANE_FIRST && active_partner == stage_entry;
+      second_due = active_kind == LANE_FIRST && active_partner == stage_entry &&
+                   active_partner_generation == stage_generation;
     end else begin
       second_due = active_left == 2'd0 && forward;
     end
@@ -207,7 +214,9 @@ module tex_lane_scheduler
   // reads no stored results, so it is as quick as a bilinear job
   logic stage_forwards;
 
-  assign stage_forwards = active_busy ? (active_kind == LANE_FIRST && active_partner == stage_entry) : forward;
+  assign stage_forwards = active_busy ? (active_kind == LANE_FIRST && active_partner == stage_entry &&
+                                         active_partner_generation == stage_generation) :
+                                        forward;
 
   always_comb begin
     for (int e = 0; e < TRF_DEPTH; e++) begin
@@ -364,12 +373,14 @@ module tex_lane_scheduler
       active_half      <= 1'b0;
       last_first_valid <= 1'b0;
       last_first_entry <= '0;
+      last_first_generation <= 1'b0;
     end else if (active_busy) begin
       active_left <= active_left - 2'd1;
       active_half <= 1'b1;
       if (active_left == 2'd1) begin
-        last_first_valid <= active_kind == LANE_FIRST;
-        last_first_entry <= active_partner;
+        last_first_valid      <= active_kind == LANE_FIRST;
+        last_first_entry      <= active_partner;
+        last_first_generation <= active_partner_generation;
       end
     end else if (start) begin
       active_left      <= (stage_kind == LANE_SECOND && !forward) ? 2'd2 : 2'd1;
@@ -454,10 +465,9 @@ module tex_lane_scheduler
   logic            load_elsewhere;
   logic [ENTRY_W-1:0] load_source;
 
-  // pass one's job may keep its results in its own entry in the very cycle its pass two is loaded
+  // where a pass two's stored results are is decided at its admission and kept with its entry
   always_comb begin
-    load_elsewhere = keep_valid && load_kind == LANE_SECOND && load_partner == stage_entry &&
-                     load_partner_generation == stage_generation;
+    load_elsewhere = 1'b0;
     for (int e = 0; e < TRF_DEPTH; e++) begin
       if (load_entry == ENTRY_W'(e) && results_elsewhere[e]) begin
         load_elsewhere = 1'b1;

@@ -23,88 +23,84 @@ module tex_result_port
 );
 
   localparam int COUNT_W = $clog2(DEPTH + 1);
+  localparam int QUEUE   = DEPTH - 1;
+  localparam int INDEX_W = $clog2(QUEUE);
 
-  logic [DEPTH-1:0]   complete;
-  logic [DEPTH-1:0]   complete_next;
-  logic [DEPTH:0]     complete_above;
-  logic [DEPTH:0]     complete_below;
-  logic [DEPTH-1:0]   write_slot;
-  logic [1:0][31:0]   low   [DEPTH];
-  logic [1:0][31:0]   high  [DEPTH];
-  logic [7:0]         tag   [DEPTH];
+  // head register on the port, with the other quads in a queue behind it. a quad
+  // is assembled in the queue's tail slot and moves to the head when the head is
+  // free, in the same cycle as its second half when nothing is ahead of it, so it
+  // leaves as early as from the head itself.
+  logic               head_valid;
+  logic [1:0][31:0]   head_low;
+  logic [1:0][31:0]   head_high;
+  logic [7:0]         head_tag;
   logic               pop;
+  logic               head_free;
+
+  logic [QUEUE-1:0]   complete;
+  logic [INDEX_W-1:0] read_index;
+  logic [INDEX_W-1:0] write_index;
+  logic [1:0][31:0]   low   [QUEUE];
+  logic [1:0][31:0]   high  [QUEUE];
+  logic [7:0]         tag   [QUEUE];
+
   logic [COUNT_W-1:0] pending;
   logic [COUNT_W-1:0] pending_next;
   logic               ready_idle;
   logic               ready_issue;
   logic               ready_any;
 
-  // queue with its head in slot 0
-  // complete slots form a run from slot 0 and the quad being assembled sits
-  // just above them, so its slot moves down by one whenever the head leaves
-  assign pop = complete[0] & res_ready;
+  function automatic logic [INDEX_W-1:0] next_index(input logic [INDEX_W-1:0] index);
+    return (index == INDEX_W'(QUEUE - 1)) ? '0 : index + INDEX_W'(1);
+  endfunction
 
-  assign complete_above = {1'b0, complete};
-  assign complete_below = {complete, 1'b1};
+  assign pop       = head_valid & res_ready;
+  assign head_free = ~head_valid | pop;
 
-  always_comb begin
-    for (int i = 0; i < DEPTH; i++) begin
-      if (pop) begin
-        write_slot[i] = complete[i] & ~complete_above[i + 1];
-      end else begin
-        write_slot[i] = ~complete[i] & complete_below[i];
-      end
-    end
-  end
+  // queue slots
+  logic second_write;
+  logic read_complete;
+  logic completing;
+  logic head_load;
 
-  // slot fields
-  // pixels 0 and 1 come with half 0, pixels 2 and 3 and the tag with half 1
-  for (genvar i = 0; i < DEPTH; i++) begin : g_slot
+  assign second_write  = write_valid & write_half;
+  assign read_complete = complete[read_index];
+  assign completing    = second_write & (write_index == read_index) & ~read_complete;
+  assign head_load     = head_free & (read_complete | completing);
+
+  for (genvar i = 0; i < QUEUE; i++) begin : g_slot
     logic             low_write;
     logic             high_write;
     logic             low_clk;
     logic             high_clk;
-    logic [1:0][31:0] low_next;
-    logic [1:0][31:0] high_next;
-    logic [7:0]       tag_next;
     logic [1:0][31:0] low_value;
     logic [1:0][31:0] high_value;
     logic [7:0]       tag_value;
 
-    assign low_write  = write_valid & ~write_half & write_slot[i];
-    assign high_write = write_valid & write_half & write_slot[i];
-
-    if (i + 1 < DEPTH) begin : g_shift
-      assign low_next  = low_write ? write_color : low[i + 1];
-      assign high_next = high_write ? write_color : high[i + 1];
-      assign tag_next  = high_write ? write_tag : tag[i + 1];
-    end else begin : g_top
-      assign low_next  = write_color;
-      assign high_next = write_color;
-      assign tag_next  = write_tag;
-    end
+    assign low_write  = write_valid & ~write_half & (write_index == INDEX_W'(i));
+    assign high_write = second_write & (write_index == INDEX_W'(i));
 
     tex_clock_gate u_low_gate (
       .clk         (clk),
-      .enable      (low_write | pop),
+      .enable      (low_write),
       .test_enable (test_en),
       .gated_clk   (low_clk)
     );
 
     always_ff @(posedge low_clk) begin
-      low_value <= low_next;
+      low_value <= write_color;
     end
 
     tex_clock_gate u_high_gate (
       .clk         (clk),
-      .enable      (high_write | pop),
+      .enable      (high_write),
       .test_enable (test_en),
       .gated_clk   (high_clk)
     );
 
     always_ff @(posedge high_clk) begin
-      high_value <= high_next;
-      tag_value  <= tag_next;
+      high_value <= write_color;
+      tag_value  <= write_tag;
     end
 
     assign low[i]  = low_value;
@@ -112,19 +108,49 @@ module tex_result_port
     assign tag[i]  = tag_value;
   end
 
-  // complete flags
-  always_comb begin
-    complete_next = pop ? (complete >> 1) : complete;
-    if (write_valid & write_half) begin
-      complete_next = complete_next | write_slot;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      complete    <= '0;
+      read_index  <= '0;
+      write_index <= '0;
+    end else begin
+      for (int i = 0; i < QUEUE; i++) begin
+        if (head_load && read_index == INDEX_W'(i)) begin
+          complete[i] <= 1'b0;
+        end else if (second_write && write_index == INDEX_W'(i)) begin
+          complete[i] <= 1'b1;
+        end
+      end
+      if (head_load) begin
+        read_index <= next_index(read_index);
+      end
+      if (second_write) begin
+        write_index <= next_index(write_index);
+      end
     end
+  end
+
+  // head
+  logic head_clk;
+
+  tex_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (head_load),
+    .test_enable (test_en),
+    .gated_clk   (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    head_low  <= low[read_index];
+    head_high <= completing ? write_color : high[read_index];
+    head_tag  <= completing ? write_tag : tag[read_index];
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      complete <= '0;
-    end else begin
-      complete <= complete_next;
+      head_valid <= 1'b0;
+    end else if (head_free) begin
+      head_valid <= head_load;
     end
   end
 
@@ -155,12 +181,15 @@ module tex_result_port
   // a quad counts from its first lane command until its result leaves
   assign busy = pending != '0;
 
-  assign res_valid      = complete[0];
-  assign res_data.tag   = tag[0];
-  assign res_data.color = {high[0], low[0]};
+  assign res_valid      = head_valid;
+  assign res_data.tag   = head_tag;
+  assign res_data.color = {head_high, head_low};
 
   // checks
   assert property (@(posedge clk) disable iff (!rst_n)
     pending <= COUNT_W'(DEPTH));
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !(second_write && complete[write_index]));
 
 endmodule

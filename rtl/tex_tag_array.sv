@@ -103,17 +103,26 @@ module tex_tag_array
   // groups g and g^4 form the pair that serves quadrant (g - rotation) mod 4, and the
   // one with (g - rotation) mod 8 below four is tried first. a fixed quadrant per pair
   // keeps the tag write data off the compare, so only the write enable waits for it.
+  //
+  // while any tag is empty only empty candidates are taken. a group's candidate is
+  // empty whenever the group holds an empty tag, because its pointer reaches the
+  // empty tags first. a miss whose pair has no empty candidate finds no victim and
+  // is looked up again at its entry's replay, with the pairing moved on by then, so
+  // no tile is evicted while a tag is empty.
   logic [2:0]              rotation;
   logic [TAGS-1:0]         looked_up;
+  logic                    filling;
   logic [GROUPS-1:0]       usable;
   logic [GROUPS-1:0][2:0]  group_slot;
   logic [GROUPS-1:0]       take;
   logic [TAGS-1:0]         write;
 
+  assign filling = ~&tag_valid;
+
   always_comb begin
     for (int g = 0; g < GROUPS; g++) begin
       usable[g]     = |(ta_candidate[4*g +: 4] & ~allocated[4*g +: 4] & ~held[4*g +: 4] & ~match_any[4*g +: 4] &
-                         ~looked_up[4*g +: 4]);
+                         ~looked_up[4*g +: 4] & (filling ? ~tag_valid[4*g +: 4] : 4'hf));
       group_slot[g] = 3'(g) - rotation;
     end
 
