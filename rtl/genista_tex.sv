@@ -1,7 +1,7 @@
 module genista_tex
   import tex_pkg::*;
 #(
-  parameter int TRF_DEPTH = 5
+  parameter int TRF_DEPTH = 4
 ) (
   input  logic         clk,
   input  logic         rst_n,
