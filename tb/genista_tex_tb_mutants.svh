@@ -51,90 +51,100 @@ function automatic void clear_fill_counts();
   tile_fill_id.delete();
 endfunction
 
-// the delay is set again in every cycle until the L2 takes the request, so its beats fall due
-// in the given L2 cycle whenever that is
-task automatic issue_with_fill_due(request_t request, longint due, output int tag);
-  int requests = l2.requests;
-  longint start = cycle;
-
-  tag = issue_tagged(request);
-  while (l2.requests == requests) begin
-    @(negedge clk);
-    l2.min_delay = due - (l2.cycle + 1) > 1 ? int'(due - (l2.cycle + 1)) : 1;
-    l2.max_delay = l2.min_delay;
-    if (cycle - start > 200) begin
-      fail($sformatf("quad %02h made no tile request", tag));
-      return;
-    end
-  end
-endtask
-
 // flush in a fill bubble
 //
-// five cold quads, one tile each, take the five register-file entries. the tile of the first
-// is filled, and the beats of the second tile follow at once, so a fill bubble comes one cycle
-// after the first quad's replay is ready. a hitting quad accepted three cycles after the first
-// tile's last beat reaches the merge stage in that bubble and cannot be admitted. it is flushed
-// in the cycle after the bubble, the same cycle as a hitting quad accepted one cycle later, so
-// the replay returns one cycle later than with the hitting quad accepted one cycle earlier.
+// cold quads, one tile each, take every register-file entry. the tile of the first is filled,
+// and the second tile falls due as the first tile's last beat is taken, so its first beat
+// follows as soon as the fill register is free, one beat period later, and a fill bubble comes
+// one cycle after the first quad's replay is ready. a hitting quad reaches the merge stage three
+// cycles after it is accepted. one that reaches it in that bubble cannot be admitted and is
+// flushed in the cycle after the bubble, the same cycle as one that arrives a cycle later, so the
+// replay returns one cycle later than when the hitting quad arrives a cycle before the bubble.
 // these are cycles of the present pipeline, not limits of the interface.
-task automatic flush_bubble_trial(int offset, output longint replay_return, output longint hit_return);
+task automatic flush_bubble_trial(int lead, output longint offset, output longint replay_return,
+                                  output longint hit_return);
   descriptor_t desc = make_descriptor(35'h0_00C0_0000, 1'b0, 1'b0, 8, 8);
-  int cold_tags[5];
+  int cold_tags[$];
   int hit_tag;
   int first_id;
   int second_id;
-  longint due_base;
   longint start;
+  longint third_beat;
   longint last_beat;
+  longint period;
 
+  offset = 0;
+  replay_return = 0;
+  hit_return = 0;
   survivor_restart(3, desc);
   set_traffic(100, 100, 100, 100, 2, 12, 0);
   issue(make_quad(3, FILTER_BILINEAR, 2.5, 2.5, 1.0, 1.0));
   wait_idle();
   wait_cycles(8);
 
-  // the second tile falls due between the first tile's third and fourth beat
+  // fills held until every entry waits, the first tile due at once and the others late
   clear_fill_counts();
-  due_base = l2.cycle;
-  start = cycle;
-  for (int q = 0; q < 5; q++) begin
-    longint due = q == 0 ? due_base + 150 : q == 1 ? due_base + 163 : due_base + 260;
-    issue_with_fill_due(make_quad(3, FILTER_BILINEAR, 8.0 * real'(q + 1) + 2.5, 2.5, 1.0, 1.0), due, cold_tags[q]);
-    wait_cycles(2);
+  l2.hold = 1'b1;
+  for (int q = 0; q < trf_depth; q++) begin
+    int requests = l2.requests;
+    l2.min_delay = q == 0 ? 1 : 2000;
+    l2.max_delay = l2.min_delay;
+    cold_tags.push_back(issue_tagged(make_quad(3, FILTER_BILINEAR, 8.0 * real'(q + 1) + 2.5, 2.5, 1.0, 1.0)));
+    survivor_wait_requests(requests + 1);
   end
+  l2.min_delay = 2;
+  l2.max_delay = 12;
+  wait_cycles(8);
   first_id = tile_fill_id[desc.base + 35'd1];
   second_id = tile_fill_id[desc.base + 35'd2];
+  l2.hold = 1'b0;
 
+  // sampled a quarter period after the rising edge, ahead of the L2 model's next pick
+  start = cycle;
+  third_beat = -1;
   do begin
-    @(negedge clk);
+    @(posedge clk);
+    #(period_ns / 4.0);
+    if (fill_beat_count[first_id] == 3 && third_beat < 0) begin
+      third_beat = fill_last_cycle[first_id];
+    end
   end while (fill_beat_count[first_id] < 4 && cycle - start < 400);
+  l2.bring_forward(second_id);
   last_beat = fill_last_cycle[first_id];
-  while (port_cycle < last_beat + longint'(offset) - 2) begin
+  period = last_beat - third_beat;
+  offset = period - 2 + longint'(lead);
+
+  while (port_cycle < last_beat + offset - 2) begin
     @(negedge clk);
   end
   @(posedge clk);
   hit_tag = issue_tagged(make_quad(3, FILTER_BILINEAR, 2.75, 2.5, 1.0, 1.0));
-  wait_idle();
+  survivor_wait_result(cold_tags[0]);
+  survivor_wait_result(hit_tag);
 
-  if (fill_beat_count[first_id] != 4 || accept_cycle_seen[hit_tag] != last_beat + longint'(offset) ||
-      fill_first_cycle[second_id] <= last_beat || fill_first_cycle[second_id] > last_beat + 5) begin
-    fail($sformatf("flush in a fill bubble: setup missed, hitting quad accepted %0d cycles and second tile's first beat %0d cycles after the first tile's last",
-                   accept_cycle_seen[hit_tag] - last_beat, fill_first_cycle[second_id] - last_beat));
+  if (third_beat < 0 || fill_beat_count[first_id] != 4 || fill_beat_count[second_id] == 0 ||
+      accept_cycle_seen[hit_tag] != last_beat + offset || fill_first_cycle[second_id] != last_beat + period) begin
+    fail($sformatf("flush in a fill bubble: setup missed, hitting quad accepted %0d cycles and second tile's first beat %0d cycles after the first tile's last, expected %0d and %0d",
+                   accept_cycle_seen[hit_tag] - last_beat, fill_first_cycle[second_id] - last_beat, offset, period));
   end
   replay_return = return_cycle_seen[cold_tags[0]] - last_beat;
   hit_return = return_cycle_seen[hit_tag] - last_beat;
+  l2.bring_forward(-1);
+  wait_idle();
 endtask
 
 task automatic flush_in_fill_bubble();
+  longint offset[3];
   longint replay_return[3];
   longint hit_return[3];
 
+  find_trf_depth();
   for (int k = 0; k < 3; k++) begin
-    flush_bubble_trial(k + 2, replay_return[k], hit_return[k]);
+    flush_bubble_trial(k - 1, offset[k], replay_return[k], hit_return[k]);
   end
-  $display("mutants: hitting quad accepted 2, 3 and 4 cycles after the last beat, replay back after %0d, %0d and %0d, hitting quad after %0d, %0d and %0d",
-           replay_return[0], replay_return[1], replay_return[2], hit_return[0], hit_return[1], hit_return[2]);
+  $display("mutants: %0d cold quads, hitting quad accepted %0d, %0d and %0d cycles after the last beat, replay back after %0d, %0d and %0d, hitting quad after %0d, %0d and %0d",
+           trf_depth, offset[0], offset[1], offset[2], replay_return[0], replay_return[1], replay_return[2],
+           hit_return[0], hit_return[1], hit_return[2]);
   if (replay_return[1] != replay_return[0] + 1 || replay_return[2] != replay_return[1]) begin
     fail($sformatf("flush in a fill bubble: replay back after %0d, %0d and %0d cycles, expected n, n + 1 and n + 1",
                    replay_return[0], replay_return[1], replay_return[2]));
@@ -219,7 +229,7 @@ endfunction
 
 // hits after result port stalls that release
 //
-// three quads wait for fills, as many as the five-entry register file holds beside the two
+// TRF_DEPTH - 2 quads wait for fills, as many as the register file holds beside the two
 // entries that carry hits. every window of 80 cycles starts with a stall of 2 to 24 cycles.
 // from 16 cycles after the release on, when the result port has emptied and the lanes run
 // again, hits must come back at one quad every two cycles. every choice of the waiting quads
@@ -227,6 +237,7 @@ endfunction
 task automatic hits_after_stalls();
   descriptor_t desc = make_descriptor(35'h0_0090_0000, 1'b0, 1'b0, 6, 6);
 
+  find_trf_depth();
   stall_window = 80;
   stall_lengths = '{2, 4, 8, 16, 24};
   for (int trial = 0; trial < 32; trial++) begin
@@ -235,11 +246,11 @@ task automatic hits_after_stalls();
     real worst = 0.0;
     int worst_window = 0;
 
-    if ($countones(placement) != 3) begin
+    if ($countones(placement) != trf_depth - 2) begin
       continue;
     end
     hold_waiting_quads(2, desc, placement);
-    stalled_hit_stream(2, 200, 3, phase);
+    stalled_hit_stream(2, 200, trf_depth - 2, phase);
     for (int w = 0; w < stall_lengths.size(); w++) begin
       real rate = window_rate(w, stall_lengths[w] + 16, stall_window);
       if (rate > worst) begin
@@ -268,7 +279,7 @@ endtask
 // hits beside waiting quads under periodic result port stalls
 //
 // quads waiting for fills must not slow hits, so under the same stall pattern a stream beside
-// three waiting quads must keep the rate of one beside none. the rate depends on where the
+// TRF_DEPTH - 2 waiting quads must keep the rate of one beside none. the rate depends on where the
 // stalls fall against the two-cycle rhythm of the hits, so the pattern starts in either phase.
 task automatic stall_capacity_pattern(int stall, int ready, int phase);
   descriptor_t desc = make_descriptor(35'h0_0090_0000, 1'b0, 1'b0, 6, 6);
@@ -279,10 +290,11 @@ task automatic stall_capacity_pattern(int stall, int ready, int phase);
   for (int w = 0; w < 2000 / stall_window; w++) begin
     stall_lengths.push_back(stall);
   end
+  find_trf_depth();
   for (int placement = 0; placement < 16; placement++) begin
     real rate;
 
-    if (placement != 0 && $countones(placement) != 3) begin
+    if (placement != 0 && $countones(placement) != trf_depth - 2) begin
       continue;
     end
     hold_waiting_quads(2, desc, placement);

@@ -27,6 +27,48 @@ task automatic survivor_restart(int slot, descriptor_t desc);
   write_descriptor(slot, desc);
 endtask
 
+// depth of the texel register file, found at the ports
+int trf_depth = 0;
+
+// with every fill held back, cold one-tile quads are admitted until each entry holds one, and
+// each admitted quad makes exactly one tile request
+task automatic find_trf_depth();
+  descriptor_t desc = make_descriptor(35'h0_00D0_0000, 1'b0, 1'b0, 8, 8);
+  int requests;
+  int seen;
+  longint changed;
+
+  if (trf_depth != 0) begin
+    return;
+  end
+  survivor_restart(0, desc);
+  set_traffic(100, 100, 100, 100, 2, 12, 0);
+  l2.hold = 1'b1;
+  requests = l2.requests;
+  for (int q = 0; q < 10; q++) begin
+    issue(make_quad(0, FILTER_BILINEAR, 8.0 * real'(q) + 2.5, 2.5, 1.0, 1.0));
+  end
+
+  // settled once no request has come for 100 cycles
+  seen = requests;
+  changed = cycle;
+  while (cycle - changed < 100) begin
+    @(posedge clk);
+    if (l2.requests != seen) begin
+      seen = l2.requests;
+      changed = cycle;
+    end
+  end
+  trf_depth = seen - requests;
+  l2.hold = 1'b0;
+  wait_idle();
+  $display("%s: %0d cold quads wait for fills at once, so the register file has %0d entries", test_name, trf_depth,
+           trf_depth);
+  if (trf_depth < 3 || trf_depth > 6) begin
+    fail($sformatf("%0d cold quads wait for fills at once, outside the depths of 3 to 6", trf_depth));
+  end
+endtask
+
 // cycles per result after the first few
 function automatic real survivor_rate(int skip);
   int count = recorded_results.size();
@@ -210,22 +252,23 @@ task automatic survivor_result_stalls();
   $display("survivors: result port stalled for 1 to 22 cycles under hits, errors %0d", total_errors() - errors_before);
 endtask
 
-// the texel register file has five entries, so three quads that wait for fills must leave
-// the hit rate alone, as two do
+// TRF_DEPTH - 2 quads that wait for fills must leave the hit rate alone, as one fewer does
 task automatic test_survivors();
-  survivor_hits_beside_misses(2);
-  survivor_hits_beside_misses(3);
+  find_trf_depth();
+  for (int waiting = trf_depth > 3 ? trf_depth - 3 : 1; waiting <= trf_depth - 2; waiting++) begin
+    survivor_hits_beside_misses(waiting);
+  end
   survivor_replay_lookups();
   survivor_result_stalls();
 endtask
 
 // hits at the lane rate beside quads that wait for fills
 //
-// two entries carry the hits and TRF_DEPTH - 2 = 3 hold waiting quads. each pass takes an
+// two entries carry the hits and TRF_DEPTH - 2 hold waiting quads. each pass takes an
 // entry at admission and the two passes of a trilinear quad are admitted back to back. a
 // trilinear quad whose pass one waits therefore holds two entries, and one whose pass one has
 // hit holds only pass two's entry, since pass one's results are written there and pass one's
-// entry is freed after its last read. every case below holds three entries or fewer.
+// entry is freed after its last read. every case below holds TRF_DEPTH - 2 entries or fewer.
 localparam int WAIT_RETURNED = 0;
 localparam int WAIT_BILINEAR = 1;
 localparam int WAIT_PASS_ONE = 2;
@@ -296,8 +339,26 @@ task automatic capacity_placement(int kinds[4], string pattern, output int quads
   wait_cycles(8);
 
   // one tile request each, the early fills once all four have been admitted
+  //
+  // a trilinear quad needs two free entries when it is admitted. with only one, pass two comes
+  // in after pass one has run, and pass one's entry is kept for its results while pass two
+  // waits, so the quad holds two entries. the quads that return are then let return first.
   start = longint'(l2.requests);
   for (int q = 0; q < 4; q++) begin
+    int needed = kinds[q] inside {WAIT_PASS_ONE, WAIT_PASS_TWO} ? 2 : 1;
+    int held = 0;
+    for (int p = 0; p < q; p++) begin
+      if (in_flight[tags[p]]) begin
+        held += kinds[p] == WAIT_PASS_ONE ? 2 : 1;
+      end
+    end
+    if (held + needed > trf_depth) begin
+      for (int p = 0; p < q; p++) begin
+        if (kinds[p] == WAIT_RETURNED) begin
+          survivor_wait_result(tags[p]);
+        end
+      end
+    end
     requests = l2.requests;
     l2.min_delay = kinds[q] == WAIT_RETURNED ? 60 : 400;
     l2.max_delay = l2.min_delay;
@@ -425,16 +486,23 @@ task automatic capacity_case(string pattern, int bilinear, int pass_one, int pas
            pattern, waiting, entries, placements, fastest, slowest, limit, over);
 endtask
 
+// every stream beside waiting bilinear quads, one waiting pass one among them, or waiting pass
+// twos, each filling the spare entries. stream T also runs beside one bilinear quad fewer.
 task automatic test_capacity();
+  string patterns[3] = '{"T", "BT", "BBT"};
+  int spare;
+
+  find_trf_depth();
+  spare = trf_depth - 2;
   set_traffic(100, 100, 100, 100, 2, 12, 0);
-  capacity_case("T", 2, 0, 0);
-  capacity_case("T", 3, 0, 0);
-  capacity_case("T", 1, 1, 0);
-  capacity_case("T", 0, 0, 3);
-  capacity_case("BT", 3, 0, 0);
-  capacity_case("BT", 1, 1, 0);
-  capacity_case("BT", 0, 0, 3);
-  capacity_case("BBT", 3, 0, 0);
-  capacity_case("BBT", 1, 1, 0);
-  capacity_case("BBT", 0, 0, 3);
+  foreach (patterns[i]) begin
+    if (patterns[i] == "T" && spare > 1) begin
+      capacity_case(patterns[i], spare - 1, 0, 0);
+    end
+    capacity_case(patterns[i], spare, 0, 0);
+    if (spare >= 2) begin
+      capacity_case(patterns[i], spare - 2, 1, 0);
+    end
+    capacity_case(patterns[i], 0, 0, spare);
+  end
 endtask

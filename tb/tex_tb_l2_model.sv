@@ -67,6 +67,15 @@ module tex_tb_l2_model
     return pool.size() + (showing ? 1 : 0);
   endfunction
 
+  // beats of one fill id, or of all when the id is negative, fall due at once
+  function automatic void bring_forward(int id);
+    foreach (pool[i]) begin
+      if (id < 0 || pool[i].id == id) begin
+        pool[i].due = cycle;
+      end
+    end
+  endfunction
+
   initial begin
     l2_req_ready = 1'b0;
     l2_fill_valid = 1'b0;
