@@ -117,8 +117,6 @@ module tex_tag_array
   logic [GROUPS-1:0]       take;
   logic [TAGS-1:0]         write;
 
-  assign filling = ~&tag_valid;
-
   always_comb begin
     for (int g = 0; g < GROUPS; g++) begin
       usable[g]     = |(ta_candidate[4*g +: 4] & ~allocated[4*g +: 4] & ~held[4*g +: 4] & ~match_any[4*g +: 4] &
@@ -152,15 +150,22 @@ module tex_tag_array
 
   // tag updates
   // the tiles of the previous window are kept one more cycle, so a tile that was just hit
-  // stays resident while its window reads it
+  // stays resident while its window reads it. the flag of an empty tag is registered to
+  // keep the 32-input AND out of the pick.
+  logic [TAGS-1:0] tag_valid_next;
+
+  assign tag_valid_next = tag_valid | write;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tag_valid <= '0;
+      filling   <= 1'b1;
       allocated <= '0;
       looked_up <= '0;
       rotation  <= '0;
     end else begin
-      tag_valid <= tag_valid | write;
+      tag_valid <= tag_valid_next;
+      filling   <= ~&tag_valid_next;
       allocated <= write;
       looked_up <= ta_lookup ? match_any : '0;
       if (ta_lookup) begin
