@@ -39,7 +39,7 @@ ECO_LIBERTY = $(shell echo 'source flow/settings.tcl; puts [concat $$slow_librar
 ECO_LOGIC := eco/logic.py eco/netlist.py
 ECO_LAYOUT := $(BACKEND_SETUP) eco/eco.mk
 
-.PHONY: eco_changes eco_cones eco_layout eco_gds eco_reports eco_figures eco_scan_shift eco_all
+.PHONY: eco_changes eco_cones eco_layout eco_gds eco_reports eco_figures eco_scan_shift eco_frozen_check eco_all
 
 # eco_stage: step name, command, script
 define eco_stage
@@ -140,4 +140,9 @@ $(ECO_DIR)/figures.txt: $(FLOW_DIR)/final.def $(ECO_DIR)/final.def $(ECO_DIR)/ti
 
 eco_figures: $(ECO_DIR)/figures.txt
 
-eco_all: eco_gds eco_scan_shift eco_figures
+# the sign-off's frozen exceptions must name exactly the gates that this ECO removed and the flops it added;
+# eco/frozen_except.py without --check writes them into the configuration
+eco_frozen_check: $(ECO_DIR)/final.def
+	python3 eco/frozen_except.py --check signoff/genista_tex_eco.toml $(ECO_DIR)/removed_cells.txt $(ECO_DIR)/changes.txt
+
+eco_all: eco_gds eco_scan_shift eco_figures eco_frozen_check

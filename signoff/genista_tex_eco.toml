@@ -142,63 +142,85 @@ reason = "the slave takes up a transfer on psel alone, so one whose setup phase 
 [frozen]
 start = "build/flow/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "the invalidate changes the next state of the tag valid bits, the hit and miss counters and the snapshot error flag: the gates of their old next-state logic that drive nothing once the new logic is connected are removed, and the new invalidate flop is added on a leaf of the register clock tree"
+reason = "the invalidate changes the next state of the tag valid bits, the empty-tag flag, the hit and miss counters and the snapshot error flag: the gates of their old next-state logic that drive nothing once the new logic is connected are removed, and the new invalidate flop is added on a leaf of the register clock tree"
 except = [
-  # old next-state gates of the tag valid bits
-  "u_cache.u_tag_array._17830_", "u_cache.u_tag_array._17907_", "u_cache.u_tag_array._17908_",
-  "u_cache.u_tag_array._17909_", "u_cache.u_tag_array._17910_", "u_cache.u_tag_array._17912_",
-  "u_cache.u_tag_array._17957_", "u_cache.u_tag_array._17959_", "u_cache.u_tag_array._17961_",
-  "u_cache.u_tag_array._17963_", "u_cache.u_tag_array._18008_", "u_cache.u_tag_array._18030_",
-  "u_cache.u_tag_array._18059_", "u_cache.u_tag_array._18061_", "u_cache.u_tag_array._18063_",
-  "u_cache.u_tag_array._18065_", "u_cache.u_tag_array._18103_", "u_cache.u_tag_array._18104_",
-  "u_cache.u_tag_array._18354_", "u_cache.u_tag_array._18378_", "u_cache.u_tag_array._18582_",
-  "u_cache.u_tag_array._18584_", "u_cache.u_tag_array._18585_", "u_cache.u_tag_array._18641_",
-  "u_cache.u_tag_array._18643_", "u_cache.u_tag_array._18644_", "u_cache.u_tag_array._18647_",
-  "u_cache.u_tag_array._18649_", "u_cache.u_tag_array._18900_", "u_cache.u_tag_array._19203_",
-  "u_cache.u_tag_array._19226_", "u_cache.u_tag_array._19227_",
+  # old next-state gates of the tag valid bits and the empty-tag flag
+  "u_cache.u_tag_array._17934_", "u_cache.u_tag_array._17935_", "u_cache.u_tag_array._17945_",
+  "u_cache.u_tag_array._17946_", "u_cache.u_tag_array._18004_", "u_cache.u_tag_array._18016_",
+  "u_cache.u_tag_array._18023_", "u_cache.u_tag_array._18155_", "u_cache.u_tag_array._18162_",
+  "u_cache.u_tag_array._18215_", "u_cache.u_tag_array._18216_", "u_cache.u_tag_array._18217_",
+  "u_cache.u_tag_array._18218_", "u_cache.u_tag_array._18219_", "u_cache.u_tag_array._18220_",
+  "u_cache.u_tag_array._18233_", "u_cache.u_tag_array._18235_", "u_cache.u_tag_array._18236_",
+  "u_cache.u_tag_array._18237_", "u_cache.u_tag_array._18242_", "u_cache.u_tag_array._18261_",
+  "u_cache.u_tag_array._18262_", "u_cache.u_tag_array._18263_", "u_cache.u_tag_array._18280_",
+  "u_cache.u_tag_array._18281_", "u_cache.u_tag_array._18316_", "u_cache.u_tag_array._18317_",
+  "u_cache.u_tag_array._18319_", "u_cache.u_tag_array._18320_", "u_cache.u_tag_array._18322_",
+  "u_cache.u_tag_array._18324_", "u_cache.u_tag_array._18340_", "u_cache.u_tag_array._18341_",
+  "u_cache.u_tag_array._18342_", "u_cache.u_tag_array._18343_", "u_cache.u_tag_array._18344_",
+  "u_cache.u_tag_array._18345_", "u_cache.u_tag_array._18362_", "u_cache.u_tag_array._18363_",
+  "u_cache.u_tag_array._18364_", "u_cache.u_tag_array._18592_", "u_cache.u_tag_array._18593_",
+  "u_cache.u_tag_array._18625_", "u_cache.u_tag_array._18632_", "u_cache.u_tag_array._18633_",
+  "u_cache.u_tag_array._18634_", "u_cache.u_tag_array._18635_", "u_cache.u_tag_array._18872_",
+  "u_cache.u_tag_array._18873_", "u_cache.u_tag_array._18913_", "u_cache.u_tag_array._18920_",
+  "u_cache.u_tag_array._18921_", "u_cache.u_tag_array._18933_", "u_cache.u_tag_array._18934_",
+  "u_cache.u_tag_array._18935_", "u_cache.u_tag_array._18936_", "u_cache.u_tag_array._19184_",
+  "u_cache.u_tag_array._19205_", "u_cache.u_tag_array._19215_", "u_cache.u_tag_array._19216_",
+  "u_cache.u_tag_array._19221_", "u_cache.u_tag_array._19222_", "u_cache.u_tag_array._19223_",
+  "u_cache.u_tag_array._19224_", "u_cache.u_tag_array._19225_", "u_cache.u_tag_array._19283_",
+  "u_cache.u_tag_array._19292_",
   # old next-state gates of the counters, their gate enables and the snapshot error flag
-  "rebuffer2071", "u_apb.u_registers._1130_", "u_apb.u_registers._1132_", "u_apb.u_registers._1133_",
-  "u_apb.u_registers._1150_", "u_apb.u_registers._1161_", "u_apb.u_registers._1162_", "u_apb.u_registers._1165_",
-  "u_apb.u_registers._1166_", "u_apb.u_registers._1167_", "u_apb.u_registers._1170_", "u_apb.u_registers._1212_",
-  "u_apb.u_registers._1217_", "u_apb.u_registers._1271_", "u_apb.u_registers._1274_", "u_apb.u_registers._1278_",
-  "u_apb.u_registers._1428_", "u_apb.u_registers._1429_", "u_apb.u_registers._1438_", "u_apb.u_registers._1571_",
-  "u_apb.u_registers._1633_", "u_apb.u_registers._1635_", "u_apb.u_registers._1645_", "u_apb.u_registers._1646_",
-  "u_apb.u_registers._1660_", "u_apb.u_registers._1661_", "u_apb.u_registers._1662_", "u_apb.u_registers._1663_",
-  "u_apb.u_registers._1664_", "u_apb.u_registers._1665_", "u_apb.u_registers._1666_", "u_apb.u_registers._1667_",
-  "u_apb.u_registers._1668_", "u_apb.u_registers._1669_", "u_apb.u_registers._1670_", "u_apb.u_registers._1671_",
-  "u_apb.u_registers._1672_", "u_apb.u_registers._1673_", "u_apb.u_registers._1674_", "u_apb.u_registers._1675_",
-  "u_apb.u_registers._1676_", "u_apb.u_registers._1677_", "u_apb.u_registers._1678_", "u_apb.u_registers._1756_",
-  "u_apb.u_registers._1758_", "u_apb.u_registers._1760_", "u_apb.u_registers._1762_", "u_apb.u_registers._1773_",
-  "u_apb.u_registers._1778_", "u_apb.u_registers._1812_", "u_apb.u_registers._1813_", "u_apb.u_registers._1814_",
-  "u_apb.u_registers._1815_", "u_apb.u_registers._1816_", "u_apb.u_registers._1817_", "u_apb.u_registers._1818_",
-  "u_apb.u_registers._1820_", "u_apb.u_registers._1823_", "u_apb.u_registers._1824_", "u_apb.u_registers._1826_",
-  "u_apb.u_registers._1834_", "u_apb.u_registers._1839_", "u_apb.u_registers._1840_", "u_apb.u_registers._1843_",
-  "u_apb.u_registers._1844_", "u_apb.u_registers._1845_", "u_apb.u_registers._1846_", "u_apb.u_registers._1847_",
-  "u_apb.u_registers._1848_", "u_apb.u_registers._1849_", "u_apb.u_registers._1850_", "u_apb.u_registers._1851_",
-  "u_apb.u_registers._1852_", "u_apb.u_registers._1853_", "u_apb.u_registers._1854_", "u_apb.u_registers._1855_",
-  "u_apb.u_registers._1856_", "u_apb.u_registers._1857_", "u_apb.u_registers._1858_", "u_apb.u_registers._1859_",
-  "u_apb.u_registers._1860_", "u_apb.u_registers._1861_", "u_apb.u_registers._1862_", "u_apb.u_registers._1863_",
-  "u_apb.u_registers._1864_", "u_apb.u_registers._1865_", "u_apb.u_registers._1867_", "u_apb.u_registers._1868_",
-  "u_apb.u_registers._1887_", "u_apb.u_registers._1888_", "u_apb.u_registers._1889_", "u_apb.u_registers._1890_",
-  "u_apb.u_registers._1891_", "u_apb.u_registers._1892_", "u_apb.u_registers._1893_", "u_apb.u_registers._1894_",
-  "u_apb.u_registers._1895_", "u_apb.u_registers._1896_", "u_apb.u_registers._1897_", "u_apb.u_registers._1898_",
-  "u_apb.u_registers._1899_", "u_apb.u_registers._1900_", "u_apb.u_registers._1904_", "u_apb.u_registers._1905_",
-  "u_apb.u_registers._1906_", "u_apb.u_registers.u_hit_gate._03_", "u_apb.u_registers.u_hit_gate._04_",
+  "rebuffer2328", "u_apb.u_registers._1136_", "u_apb.u_registers._1154_",
+  "u_apb.u_registers._1167_", "u_apb.u_registers._1168_", "u_apb.u_registers._1170_",
+  "u_apb.u_registers._1211_", "u_apb.u_registers._1215_", "u_apb.u_registers._1238_",
+  "u_apb.u_registers._1239_", "u_apb.u_registers._1240_", "u_apb.u_registers._1242_",
+  "u_apb.u_registers._1243_", "u_apb.u_registers._1244_", "u_apb.u_registers._1245_",
+  "u_apb.u_registers._1347_", "u_apb.u_registers._1458_", "u_apb.u_registers._1459_",
+  "u_apb.u_registers._1461_", "u_apb.u_registers._1471_", "u_apb.u_registers._1472_",
+  "u_apb.u_registers._1474_", "u_apb.u_registers._1475_", "u_apb.u_registers._1488_",
+  "u_apb.u_registers._1524_", "u_apb.u_registers._1823_", "u_apb.u_registers._1825_",
+  "u_apb.u_registers._1826_", "u_apb.u_registers._1827_", "u_apb.u_registers._1828_",
+  "u_apb.u_registers._1829_", "u_apb.u_registers._1830_", "u_apb.u_registers._1831_",
+  "u_apb.u_registers._1832_", "u_apb.u_registers._1833_", "u_apb.u_registers._1834_",
+  "u_apb.u_registers._1835_", "u_apb.u_registers._1836_", "u_apb.u_registers._1837_",
+  "u_apb.u_registers._1838_", "u_apb.u_registers._1839_", "u_apb.u_registers._1840_",
+  "u_apb.u_registers._1841_", "u_apb.u_registers._1842_", "u_apb.u_registers._1843_",
+  "u_apb.u_registers._1844_", "u_apb.u_registers._1845_", "u_apb.u_registers._1846_",
+  "u_apb.u_registers._1847_", "u_apb.u_registers._1848_", "u_apb.u_registers._1849_",
+  "u_apb.u_registers._1850_", "u_apb.u_registers._1851_", "u_apb.u_registers._1852_",
+  "u_apb.u_registers._1853_", "u_apb.u_registers._1854_", "u_apb.u_registers._1855_",
+  "u_apb.u_registers._1856_", "u_apb.u_registers._1857_", "u_apb.u_registers._1858_",
+  "u_apb.u_registers._1859_", "u_apb.u_registers._1860_", "u_apb.u_registers._1861_",
+  "u_apb.u_registers._1862_", "u_apb.u_registers._1863_", "u_apb.u_registers._1864_",
+  "u_apb.u_registers._1865_", "u_apb.u_registers._1866_", "u_apb.u_registers._1867_",
+  "u_apb.u_registers._1868_", "u_apb.u_registers._1869_", "u_apb.u_registers._1870_",
+  "u_apb.u_registers._1871_", "u_apb.u_registers._1872_", "u_apb.u_registers._1873_",
+  "u_apb.u_registers._1874_", "u_apb.u_registers._1875_", "u_apb.u_registers._1876_",
+  "u_apb.u_registers._1877_", "u_apb.u_registers._1878_", "u_apb.u_registers._1879_",
+  "u_apb.u_registers._1880_", "u_apb.u_registers._1881_", "u_apb.u_registers._1882_",
+  "u_apb.u_registers._1883_", "u_apb.u_registers._1884_", "u_apb.u_registers._1885_",
+  "u_apb.u_registers._1886_", "u_apb.u_registers._1891_", "u_apb.u_registers._1893_",
+  "u_apb.u_registers._1894_", "u_apb.u_registers._1899_", "u_apb.u_registers._1900_",
+  "u_apb.u_registers._1901_", "u_apb.u_registers._1906_", "u_apb.u_registers._1907_",
+  "u_apb.u_registers._1908_", "u_apb.u_registers._1909_", "u_apb.u_registers._1910_",
+  "u_apb.u_registers._1911_", "u_apb.u_registers._1912_", "u_apb.u_registers._1913_",
+  "u_apb.u_registers._1914_", "u_apb.u_registers._1915_", "u_apb.u_registers._1916_",
+  "u_apb.u_registers.u_hit_gate._03_", "u_apb.u_registers.u_hit_gate._04_",
   "u_apb.u_registers.u_miss_gate._03_", "u_apb.u_registers.u_miss_gate._04_",
   # new flop
   "u_apb.u_registers.invalidate$_SDFF_PP0_",
 ]
 
-# the ECO's own targets: the patch copies 172 cone cells and one flop, and the changed region may
-# take a few repair buffers; no cell of the release may move, and only the nets of new, removed or
+# the ECO's own targets: the patch copies 219 cone cells and one flop, and the changed region may
+# take a few repair buffers; it removes exactly the 176 gates left undriven (eco/frozen_except.py
+# lists them above); no cell of the release may move, and only the nets of new, removed or
 # reconnected cells are routed again
 [[goal]]
 figure = "cells_added"
-max = 200
+max = 260
 
 [[goal]]
 figure = "cells_removed"
-max = 141
+max = 176
 
 [[goal]]
 figure = "cells_moved"
