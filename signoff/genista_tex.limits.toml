@@ -85,10 +85,8 @@ ir_drop_pct = 3
 top_layer = "M7"
 top_supply_layer = "M9"
 
-[power]
-# each SRAM is taken at 3 mW: its own Liberty model gives 3.0 mW on the workload at 1066 MHz,
-# and macro_mw is added to that, so nothing more is added
-macro_mw.fakeram7_128x64 = 0.0
+# each SRAM is taken at its own Liberty power on the workload, 3.0 mW at 1066 MHz, which is the
+# specification's 3 mW; nothing is added to it
 
 [[goal]]
 figure = "bench_bilinear_cycles_per_quad"

@@ -85,10 +85,8 @@ ir_drop_pct = 3
 top_layer = "M7"
 top_supply_layer = "M9"
 
-[power]
-# each SRAM is taken at its own Liberty figure on the workload, 3.0 mW at 1066 MHz and more at
-# 1200 MHz, which covers the 3 mW per SRAM of the specification
-macro_mw.fakeram7_128x64 = 0.0
+# each SRAM is taken at its own Liberty power on the workload, 3.0 mW at 1066 MHz and more at
+# 1200 MHz, which covers the specification's 3 mW; nothing is added to it
 
 [[goal]]
 figure = "bench_bilinear_cycles_per_quad"
