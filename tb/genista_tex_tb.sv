@@ -22,6 +22,15 @@ module genista_tex_tb;
     forever #(period_ns / 2.0) clk = ~clk;
   end
 
+  // the half period is rounded to the time precision (0.833 ns gives 0.417 ns), so the edges are measured
+  realtime clk_edge = 0.0;
+  realtime clk_half = 0.0;
+
+  always @(clk) begin
+    clk_half = $realtime - clk_edge;
+    clk_edge = $realtime;
+  end
+
   // the APB clock starts off phase, since the two clocks are asynchronous
   initial begin
     #(1.3);

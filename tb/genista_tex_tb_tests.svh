@@ -1737,11 +1737,10 @@ int reset_write_kept = 0;
 int reset_write_cleared = 0;
 int reset_request_up = 0;
 
-// a reset edge on a clk edge would race the port monitor, so it is moved 40 ps on
+// a reset edge on a clk edge would race the port monitor, so one within 20 ps of an edge is moved 40 ps on
 task automatic off_clock_edge();
-  real half = period_ns / 2.0;
-  real phase = $realtime - half * $floor($realtime / half);
-  if (phase < 0.02 || phase > half - 0.02) begin
+  realtime since = $realtime - clk_edge;
+  if (since < 0.02 || since > clk_half - 0.02) begin
     #(0.04);
   end
 endtask
