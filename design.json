@@ -80,10 +80,10 @@
       "+test=random +seed=4",
       "+test=edges",
       "+test=resets",
-      "+test=review",
+      "+test=review +also=trilinear_reuse",
       "+test=registers",
       "+test=status",
-      "+test=hazards",
+      "+test=hazards +also=cache_capacity",
       "+test=survivors"
     ]
   },

@@ -1,6 +1,6 @@
 diff -ruN a/tb/genista_tex_tb.sv b/tb/genista_tex_tb.sv
---- a/tb/genista_tex_tb.sv	2026-12-20 20:59:30.151276435 +0000
-+++ b/tb/genista_tex_tb.sv	2026-12-21 00:03:59.088890351 +0000
+--- a/tb/genista_tex_tb.sv	2026-12-21 23:21:12.367461586 +0000
++++ b/tb/genista_tex_tb.sv	2026-12-21 23:21:12.370503522 +0000
 @@ -153,6 +153,15 @@
    longint       recorded_requests[$];
    bit           previous_result_stall = 1'b0;
@@ -96,36 +96,18 @@ diff -ruN a/tb/genista_tex_tb.sv b/tb/genista_tex_tb.sv
      for (int t = 0; t < 256; t++) begin
        if (in_flight[t]) begin
          in_flight[t] = 1'b0;
-@@ -485,19 +549,12 @@
+@@ -487,6 +551,7 @@
    `include "genista_tex_tb_tests.svh"
    `include "genista_tex_tb_survivors.svh"
    `include "genista_tex_tb_mutants.svh"
 +  `include "genista_tex_tb_invalidate.svh"
  
--  initial begin
--    int seed;
--    seed = 1;
--    $timeformat(-9, 1, " ns", 0);
--    if (!$value$plusargs("test=%s", test_name)) begin
--      test_name = "workload";
--    end
--    if ($value$plusargs("seed=%d", seed)) begin
--      void'($urandom(seed));
--    end
--    power_on_reset();
--    case (test_name)
-+  int seed = 1;
-+
-+  task automatic run_test(string name);
-+    case (name)
-       "workload":  test_workload();
-       "random":    test_random(seed);
-       "edges":     test_edges();
-@@ -514,9 +571,57 @@
+   int seed = 1;
+ 
+@@ -510,6 +575,15 @@
        "capacity":  test_capacity();
        "mutants":   test_mutants();
        "stall_capacity": test_stall_capacity();
--      default:     fail($sformatf("unknown test %s", test_name));
 +      "invalidate_idle":         run_apart(0);
 +      "invalidate_in_flight":    run_apart(1);
 +      "invalidate_pending":      run_apart(2);
@@ -135,54 +117,12 @@ diff -ruN a/tb/genista_tex_tb.sv b/tb/genista_tex_tb.sv
 +      "invalidate_apb_reset":    run_apart(6);
 +      "invalidate_after_reset":  run_apart(7);
 +      "invalidate_traffic":      run_apart(8);
-+      default:     fail($sformatf("unknown test %s", name));
+       default:     fail($sformatf("unknown test %s", name));
      endcase
      wait_idle();
-+  endtask
-+
-+  // +also= names further tests, separated by commas, that run after the first in the same run
-+  function automatic void split_names(string names, ref string tests[$]);
-+    string name = "";
-+    for (int i = 0; i <= names.len(); i++) begin
-+      if (i == names.len() || names[i] == ",") begin
-+        if (name.len() > 0) begin
-+          tests.push_back(name);
-+        end
-+        name = "";
-+      end else begin
-+        name = {name, string'(names[i])};
-+      end
-+    end
-+  endfunction
-+
-+  initial begin
-+    string also;
-+    string tests[$];
-+    $timeformat(-9, 1, " ns", 0);
-+    if (!$value$plusargs("test=%s", test_name)) begin
-+      test_name = "workload";
-+    end
-+    if ($value$plusargs("seed=%d", seed)) begin
-+      void'($urandom(seed));
-+    end
-+    tests.push_back(test_name);
-+    if ($value$plusargs("also=%s", also)) begin
-+      split_names(also, tests);
-+    end
-+    power_on_reset();
-+    foreach (tests[i]) begin
-+      test_name = tests[i];
-+      if (i > 0) begin
-+        $display("also: %s", test_name);
-+      end
-+      run_test(test_name);
-+    end
-     finish();
-   end
- 
 diff -ruN a/tb/genista_tex_tb_invalidate.svh b/tb/genista_tex_tb_invalidate.svh
 --- a/tb/genista_tex_tb_invalidate.svh	1970-01-01 00:00:00.000000000 +0000
-+++ b/tb/genista_tex_tb_invalidate.svh	2026-12-21 00:14:08.788914533 +0000
++++ b/tb/genista_tex_tb_invalidate.svh	2026-12-21 23:21:12.370191747 +0000
 @@ -0,0 +1,1051 @@
 +// cache invalidate (CONTROL bit 1)
 +
@@ -1236,8 +1176,8 @@ diff -ruN a/tb/genista_tex_tb_invalidate.svh b/tb/genista_tex_tb_invalidate.svh
 +  apart_running[8] = 1'b0;
 +end
 diff -ruN a/tb/genista_tex_tb_tests.svh b/tb/genista_tex_tb_tests.svh
---- a/tb/genista_tex_tb_tests.svh	2026-12-20 20:59:30.151455360 +0000
-+++ b/tb/genista_tex_tb_tests.svh	2026-12-20 21:30:11.176435191 +0000
+--- a/tb/genista_tex_tb_tests.svh	2026-12-21 23:21:12.367820709 +0000
++++ b/tb/genista_tex_tb_tests.svh	2026-12-21 23:21:12.370558465 +0000
 @@ -874,6 +874,7 @@
    logic [31:0] hits;
    logic [31:0] misses;
@@ -1280,9 +1220,9 @@ diff -ruN a/tb/genista_tex_tb_tests.svh b/tb/genista_tex_tb_tests.svh
    apb_check(ADDR_HIT_COUNT, 32'h0, "HIT_COUNT after clear");
    apb_check(ADDR_MISS_COUNT, 32'h0, "MISS_COUNT after clear");
 diff -ruN a/tb/tex_tb_l2_model.sv b/tb/tex_tb_l2_model.sv
---- a/tb/tex_tb_l2_model.sv	2026-12-20 20:59:30.151594523 +0000
-+++ b/tb/tex_tb_l2_model.sv	2026-12-20 21:29:48.916185718 +0000
-@@ -63,6 +63,14 @@
+--- a/tb/tex_tb_l2_model.sv	2026-12-21 23:21:12.367687169 +0000
++++ b/tb/tex_tb_l2_model.sv	2026-12-21 23:21:12.370456323 +0000
+@@ -66,6 +66,14 @@
      l2_fill_valid = 1'b0;
    endfunction
  
@@ -1298,8 +1238,8 @@ diff -ruN a/tb/tex_tb_l2_model.sv b/tb/tex_tb_l2_model.sv
      return pool.size() + (showing ? 1 : 0);
    endfunction
 diff -ruN a/tb/tex_tb_pkg.sv b/tb/tex_tb_pkg.sv
---- a/tb/tex_tb_pkg.sv	2026-12-20 20:59:30.151646848 +0000
-+++ b/tb/tex_tb_pkg.sv	2026-12-20 22:46:59.819584409 +0000
+--- a/tb/tex_tb_pkg.sv	2026-12-21 23:21:12.367739257 +0000
++++ b/tb/tex_tb_pkg.sv	2026-12-21 23:21:12.370408974 +0000
 @@ -123,6 +123,14 @@
      return h;
    endfunction

@@ -302,14 +302,16 @@ module genista_tex_tb;
     end
   endfunction
 
+  // a failed run ends with a nonzero exit status
   function automatic void finish();
     $display("FIGURE cycles %0d", cycle);
     if (total_errors() == 0) begin
       $display("BENCH PASS");
+      $finish;
     end else begin
       $display("BENCH FAIL: %s with %0d errors", test_name, total_errors());
+      $fatal(1, "%s failed", test_name);
     end
-    $finish;
   endfunction
 
   // request helpers
@@ -486,18 +488,10 @@ module genista_tex_tb;
   `include "genista_tex_tb_survivors.svh"
   `include "genista_tex_tb_mutants.svh"
 
-  initial begin
-    int seed;
-    seed = 1;
-    $timeformat(-9, 1, " ns", 0);
-    if (!$value$plusargs("test=%s", test_name)) begin
-      test_name = "workload";
-    end
-    if ($value$plusargs("seed=%d", seed)) begin
-      void'($urandom(seed));
-    end
-    power_on_reset();
-    case (test_name)
+  int seed = 1;
+
+  task automatic run_test(string name);
+    case (name)
       "workload":  test_workload();
       "random":    test_random(seed);
       "edges":     test_edges();
@@ -506,6 +500,8 @@ module genista_tex_tb;
       "registers": test_registers();
       "status":    test_status();
       "hazards":   test_hazards();
+      "trilinear_reuse": test_trilinear_reuse();
+      "cache_capacity":  test_cache_capacity();
       "survivors": begin
         test_survivors();
         test_mutants();
@@ -514,9 +510,48 @@ module genista_tex_tb;
       "capacity":  test_capacity();
       "mutants":   test_mutants();
       "stall_capacity": test_stall_capacity();
-      default:     fail($sformatf("unknown test %s", test_name));
+      default:     fail($sformatf("unknown test %s", name));
     endcase
     wait_idle();
+  endtask
+
+  // +also= names further tests, separated by commas, that run after the first in the same run
+  function automatic void split_names(string names, ref string tests[$]);
+    string name = "";
+    for (int i = 0; i <= names.len(); i++) begin
+      if (i == names.len() || names[i] == ",") begin
+        if (name.len() > 0) begin
+          tests.push_back(name);
+        end
+        name = "";
+      end else begin
+        name = {name, string'(names[i])};
+      end
+    end
+  endfunction
+
+  initial begin
+    string also;
+    string tests[$];
+    $timeformat(-9, 1, " ns", 0);
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    if ($value$plusargs("seed=%d", seed)) begin
+      void'($urandom(seed));
+    end
+    tests.push_back(test_name);
+    if ($value$plusargs("also=%s", also)) begin
+      split_names(also, tests);
+    end
+    power_on_reset();
+    foreach (tests[i]) begin
+      test_name = tests[i];
+      if (i > 0) begin
+        $display("also: %s", test_name);
+      end
+      run_test(test_name);
+    end
     finish();
   end
 

@@ -304,6 +304,49 @@ task automatic stall_capacity_pattern(int stall, int ready, int phase);
   end
 endtask
 
+// the same stream of 120 quads timed from its first request handshake to its last result, which
+// must take no longer beside three waiting quads than beside none
+task automatic stall_capacity_span(int stall, int window);
+  descriptor_t desc = make_descriptor(35'h0_0090_0000, 1'b0, 1'b0, 6, 6);
+  longint alone = 0;
+
+  stall_window = window;
+  stall_lengths.delete();
+  for (int w = 0; w < 2000 / stall_window; w++) begin
+    stall_lengths.push_back(stall);
+  end
+  for (int placement = 0; placement < 16; placement++) begin
+    longint span;
+
+    if (placement != 0 && $countones(placement) != 3) begin
+      continue;
+    end
+    hold_waiting_quads(2, desc, placement);
+    recorded_requests.delete();
+    stalled_hit_stream(2, 120, $countones(placement));
+    if (recorded_requests.size() != 120 || recorded_results.size() != 120) begin
+      fail($sformatf("stalls of %0d in %0d cycles: %0d requests and %0d results recorded, expected 120 each",
+                     stall, window, recorded_requests.size(), recorded_results.size()));
+      span = 0;
+    end else begin
+      span = recorded_results[$] - recorded_requests[0];
+    end
+    if (placement == 0) begin
+      alone = span;
+    end
+    $display("stall_capacity: 120 quads under stalls of %0d in %0d cycles, quads %b of four waiting, %0d cycles from the first request to the last result",
+             stall, window, 4'(placement), span);
+    if (span > alone) begin
+      fail($sformatf("stalls of %0d in %0d cycles: 120 quads took %0d cycles beside quads %b waiting, %0d beside none",
+                     stall, window, span, 4'(placement), alone));
+    end
+    l2.hold = 1'b0;
+    l2.min_delay = 2;
+    l2.max_delay = 12;
+    wait_idle();
+  end
+endtask
+
 task automatic test_stall_capacity();
   for (int phase = 0; phase < 2; phase++) begin
     stall_capacity_pattern(2, 2, phase);
@@ -311,4 +354,6 @@ task automatic test_stall_capacity();
     stall_capacity_pattern(6, 22, phase);
     stall_capacity_pattern(12, 24, phase);
   end
+  stall_capacity_span(6, 24);
+  stall_capacity_span(8, 32);
 endtask

@@ -1211,10 +1211,12 @@ endtask
 // counterexamples of the protocol models
 
 logic [34:0] requested_tiles[$];
+int          requested_ids[$];
 
 always @(posedge clk) begin
   if (rst_n === 1'b1 && l2_req_valid === 1'b1 && l2_req_ready === 1'b1) begin
     requested_tiles.push_back(l2_req_data[34:0]);
+    requested_ids.push_back(int'(l2_req_data[39:35]));
   end
 end
 
@@ -1949,4 +1951,300 @@ task automatic test_hazards();
   hazard_descriptor_at_acceptance();
   hazard_write_across_reset();
   hazard_reset_clears();
+endtask
+
+// trilinear quads whose register-file entries change hands
+
+localparam int STOP_CYCLES = 2000;
+
+logic [31:0] reuse_stream = 32'h1;
+logic [31:0] hold_stream = 32'h1;
+bit          reuse_holds = 1'b0;
+bit          reuse_stopped = 1'b0;
+
+function automatic int reuse_draw(int high, int low = 0);
+  return draw_next(reuse_stream, high, low);
+endfunction
+
+// result port holds of 8 to 80 cycles, about one every 200 cycles, until reuse_holds falls.
+// it runs as a thread of the test and not as an always block, which would move the seeds of the
+// bench's own processes.
+task automatic hold_result_port();
+  int left = 0;
+  forever begin
+    @(posedge clk);
+    if (!reuse_holds) begin
+      break;
+    end
+    if (left == 0 && draw_next(hold_stream, 199) == 0) begin
+      left = draw_next(hold_stream, 80, 8);
+    end
+    result_ready_pct = left > 0 ? 0 : 100;
+    if (left > 0) begin
+      left--;
+    end
+  end
+endtask
+
+// slot 2 is one texel wide and two high, so that its level 1 is a single texel
+task automatic reuse_restart();
+  core_reset(8, 1'b1);
+  write_descriptor(2, make_descriptor(35'h0_0030_1C40, 1'b0, 1'b1, 0, 1));
+  write_descriptor(3, make_descriptor(35'h0_0004_0100, 1'b0, 1'b0, 5, 5));
+  write_descriptor(7, make_descriptor(35'h0_00C2_0000, 1'b0, 1'b0, 10, 10));
+  reuse_stopped = 1'b0;
+  @(posedge clk);
+endtask
+
+// until fewer than depth requests are queued, or with depth 0 until every quad has returned.
+// quads that wait while no tile request is outstanding have stopped the unit.
+task automatic reuse_wait(int depth, string part);
+  while (!reuse_stopped && (depth > 0 ? request_queue.size() >= depth :
+                            request_queue.size() > 0 || sc_req_valid || in_flight_count > 0)) begin
+    @(posedge clk);
+    if (in_flight_count > 0 && cycle - last_progress >= longint'(STOP_CYCLES) && l2.outstanding == '0 &&
+        l2.pending_beats() == 0) begin
+      fail($sformatf("%s: stopped, %0d quads in flight and no result for %0d cycles with no tile request outstanding (sc_req_ready %b, sc_res_ready %b, l2_req_valid %b)",
+                     part, in_flight_count, STOP_CYCLES, sc_req_ready, sc_res_ready, l2_req_valid));
+      list_in_flight();
+      reuse_stopped = 1'b1;
+    end
+  end
+endtask
+
+function automatic request_t reuse_quad();
+  request_t request;
+  int choice = reuse_draw(9);
+  int size;
+  int u0;
+  int v0;
+  int du;
+  int dv;
+
+  request.slot = choice < 6 ? 3 : choice < 8 ? 7 : 2;
+  choice = reuse_draw(99);
+  request.filter = choice < 70 ? FILTER_TRILINEAR : choice < 85 ? FILTER_BILINEAR : choice < 92 ? 3 : FILTER_POINT;
+  request.lod_frac = reuse_draw(255);
+  request.tag = '0;
+  case (request.slot)
+    3: begin
+      request.level = reuse_draw(2);
+      size = 32 >> request.level;
+      u0 = reuse_draw(256 * size - 1);
+      v0 = reuse_draw(256 * size - 1);
+      du = reuse_draw(256, 64);
+      dv = reuse_draw(256, 64);
+    end
+    7: begin
+      request.level = 0;
+    end
+    default: begin
+      request.level = 0;
+      u0 = reuse_draw(20'h2FF);
+      v0 = reuse_draw(20'h6FF);
+      du = reuse_draw(128);
+      dv = reuse_draw(128);
+    end
+  endcase
+  for (int p = 0; p < 4; p++) begin
+    if (request.slot == 7) begin
+      request.u[p] = 20'(reuse_draw(20'h3_FFFF));
+      request.v[p] = 20'(reuse_draw(20'h3_FFFF));
+    end else begin
+      request.u[p] = 20'(u0 + ((p & 1) != 0 ? du : 0));
+      request.v[p] = 20'(v0 + ((p & 2) != 0 ? dv : 0));
+    end
+  end
+  return request;
+endfunction
+
+// mostly trilinear quads on a small texture at levels 0 to 2, beside quads spread over a large
+// one that keep the cache turning over, in bursts. the L2 takes a tile request about one cycle
+// in three and returns its beats 30 to 50 cycles later.
+task automatic reuse_traffic(logic [31:0] seed, int quads, bit holds);
+  int errors_before = total_errors();
+  int results_before;
+  int requests_before;
+  longint start;
+  string holds_text = "off";
+
+  if (holds) begin
+    holds_text = "on";
+  end
+  reuse_restart();
+  reuse_stream = seed;
+  hold_stream = seed ^ 32'h6A09_E667;
+  l2.stream = seed ^ 32'hBB67_AE85;
+  set_traffic(100, 100, 33, 100, 30, 50, 0);
+  reuse_holds = holds;
+  if (holds) begin
+    fork
+      hold_result_port();
+    join_none
+  end
+  results_before = result_count;
+  requests_before = l2.requests;
+  start = cycle;
+
+  for (int i = 0; i < quads && !reuse_stopped; i++) begin
+    reuse_wait(2, "traffic");
+    issue(reuse_quad());
+    if (reuse_draw(5) == 0) begin
+      wait_cycles(reuse_draw(250, 20));
+    end else begin
+      wait_cycles(reuse_draw(3));
+    end
+  end
+  reuse_wait(0, "traffic");
+
+  reuse_holds = 1'b0;
+  result_ready_pct = 100;
+  l2.stream = '0;
+  if (reuse_stopped) begin
+    core_reset(8, 1'b1);
+  end
+  $display("trilinear_reuse: traffic from seed %08h, result port holds %s, %0d quads returned in %0d cycles, %0d tile requests, errors %0d",
+           seed, holds_text, result_count - results_before, cycle - start, l2.requests - requests_before,
+           total_errors() - errors_before);
+endtask
+
+// a point quad brings in a level-0 tile of slot 7. with the result port held, a dozen quads on
+// that tile follow, each trilinear one waiting for the same cold level-1 tile, and three more
+// trilinear quads come after the port is released. negative offsets count from the release.
+task automatic reuse_held_trial(int trial, int delay, int resume);
+  int offsets[15] = '{0, 1, 2, 5, 7, 10, 13, 14, 16, 19, 22, 27, -9, -12, -14};
+  int filters[15] = '{2, 1, 2, 3, 1, 2, 2, 3, 3, 2, 2, 1, 2, 2, 2};
+  real u = 16.0 * real'(trial % 60 + 2) + 2.3;
+  real v = 16.0 * real'(trial / 60 + 2) + 2.6;
+  int now = 0;
+  int draws[5];
+
+  issue(make_quad(7, FILTER_POINT, u, v, 0.5, 0.5));
+  reuse_wait(0, "held port");
+  wait_cycles(20);
+
+  l2.min_delay = delay;
+  l2.max_delay = delay;
+  result_ready_pct = 0;
+  for (int i = 0; i < 15; i++) begin
+    int at = offsets[i] >= 0 ? offsets[i] : resume - offsets[i];
+    while (now < at) begin
+      @(posedge clk);
+      now++;
+      if (now == resume) begin
+        result_ready_pct = 100;
+      end
+    end
+    for (int k = 0; k < 5; k++) begin
+      draws[k] = reuse_draw(k < 4 ? 40 : 255);
+    end
+    issue(make_quad(7, filters[i], u + real'(draws[0]) / 100.0, v + real'(draws[1]) / 100.0,
+                    0.4 + real'(draws[2]) / 100.0, 0.4 + real'(draws[3]) / 100.0, 0, draws[4]));
+  end
+  reuse_wait(0, "held port");
+endtask
+
+task automatic reuse_held();
+  int errors_before = total_errors();
+  int trials = 0;
+
+  reuse_restart();
+  reuse_stream = 32'h2545_F491;
+  l2.stream = 32'h9E37_79B9;
+  set_traffic(100, 100, 100, 100, 30, 30, 0);
+  for (int delay = 10; delay <= 40 && !reuse_stopped; delay += 6) begin
+    for (int resume = 50; resume <= 100 && !reuse_stopped; resume += 10) begin
+      reuse_held_trial(trials, delay, resume);
+      trials++;
+    end
+  end
+
+  result_ready_pct = 100;
+  l2.stream = '0;
+  if (reuse_stopped) begin
+    core_reset(8, 1'b1);
+  end
+  $display("trilinear_reuse: %0d trials of a dozen quads on one tile with the result port held, fills after 10 to 40 cycles, port released after 50 to 100, errors %0d",
+           trials, total_errors() - errors_before);
+endtask
+
+// each seed gives a run that repeats in every simulator
+task automatic test_trilinear_reuse();
+  reuse_traffic(32'h78DD_E6E5, 400, 1'b0);
+  reuse_traffic(32'hFE37_79BA, 400, 1'b1);
+  reuse_held();
+endtask
+
+// 32 distinct tiles fit the cache
+
+// one quad for tile (x, y) of a block of 8 x 4 tiles: inside the tile, across its right edge,
+// or over its lower right corner, as far as the block reaches
+function automatic request_t capacity_quad(int slot, int shape, int x, int y, int columns, int rows);
+  if (shape == 2 && x < columns - 1 && y < rows - 1) begin
+    return make_quad(slot, FILTER_BILINEAR, 8.0 * real'(x) + 7.75, 8.0 * real'(y) + 7.75, 0.5, 0.5);
+  end
+  if (shape >= 1 && x < columns - 1) begin
+    return make_quad(slot, FILTER_BILINEAR, 8.0 * real'(x) + 7.75, 8.0 * real'(y) + 2.5, 0.5, 0.5);
+  end
+  return make_quad(slot, FILTER_POINT, 8.0 * real'(x) + 2.5, 8.0 * real'(y) + 2.5, 1.0, 1.0);
+endfunction
+
+function automatic string id_list(int from);
+  string text = "";
+  for (int i = from; i < requested_ids.size(); i++) begin
+    text = {text, $sformatf(" %0d", requested_ids[i])};
+  end
+  return text;
+endfunction
+
+// quads one at a time, each after the one before has returned, over tiles x 0 to 7 and
+// y 44 to 47 of level 0, then the same quads again. the first round requests each tile once
+// and the second requests none.
+task automatic capacity_rounds(bit mixed, string what);
+  descriptor_t desc = make_descriptor(35'h0_0050_0000, 1'b0, 1'b0, 10, 10);
+  request_t quads[$];
+  logic [34:0] tiles[$];
+  logic [34:0] quad_tile_list[$];
+  int requests[2];
+
+  survivor_restart(5, desc);
+  set_traffic(100, 100, 100, 100, 2, 12, 0);
+  for (int y = 44; y < 48; y++) begin
+    for (int x = 0; x < 8; x++) begin
+      quads.push_back(capacity_quad(5, mixed ? (x + y) % 3 : 0, x, y - 44, 8, 4));
+      quad_tiles(desc, quads[$], quad_tile_list);
+      foreach (quad_tile_list[k]) begin
+        if (!(quad_tile_list[k] inside {tiles})) begin
+          tiles.push_back(quad_tile_list[k]);
+        end
+      end
+    end
+  end
+  if (tiles.size() != 32) begin
+    fail($sformatf("%s: the quads read %0d distinct tiles, not 32", what, tiles.size()));
+  end
+
+  requested_ids.delete();
+  for (int round = 0; round < 2; round++) begin
+    int first = requested_ids.size();
+    foreach (quads[q]) begin
+      issue(quads[q]);
+      wait_idle();
+    end
+    requests[round] = requested_ids.size() - first;
+    $display("cache_capacity: %s, round %0d, %0d tile requests, fill IDs%s", what, round + 1, requests[round],
+             id_list(first));
+  end
+
+  if (requests[0] != 32) begin
+    fail($sformatf("%s: first round made %0d tile requests for 32 distinct tiles", what, requests[0]));
+  end
+  if (requests[1] != 0) begin
+    fail($sformatf("%s: second round requested %0d of the 32 tiles again", what, requests[1]));
+  end
+endtask
+
+task automatic test_cache_capacity();
+  capacity_rounds(1'b0, "point quads inside one tile each");
+  capacity_rounds(1'b1, "quads over one, two or four tiles");
 endtask

@@ -34,6 +34,9 @@ module tex_tb_l2_model
   int          stray_pct = 0;
   bit          hold = 1'b0;
 
+  // a nonzero stream takes the place of the simulator's generator, so that a run repeats
+  logic [31:0] stream = '0;
+
   // state seen by the tests
   int          errors = 0;
   longint      cycle = 0;
@@ -65,6 +68,13 @@ module tex_tb_l2_model
 
   function automatic int pending_beats();
     return pool.size() + (showing ? 1 : 0);
+  endfunction
+
+  function automatic int draw(int high, int low = 0);
+    if (stream == '0) begin
+      return $urandom_range(high, low);
+    end
+    return draw_next(stream, high, low);
   endfunction
 
   initial begin
@@ -108,7 +118,7 @@ module tex_tb_l2_model
             item.id = id;
             item.beat = 2'(b);
             item.tile = l2_req_data[34:0];
-            item.due = cycle + longint'($urandom_range(max_delay, min_delay));
+            item.due = cycle + longint'(draw(max_delay, min_delay));
             item.stray = 1'b0;
             pool.push_back(item);
           end
@@ -130,10 +140,10 @@ module tex_tb_l2_model
       end
 
       @(negedge clk);
-      l2_req_ready = ($urandom_range(99) < request_ready_pct);
+      l2_req_ready = (draw(99) < request_ready_pct);
       if (!showing) begin
         l2_fill_valid = 1'b0;
-        if (rst_n === 1'b1 && !hold && $urandom_range(99) < fill_valid_pct) begin
+        if (rst_n === 1'b1 && !hold && draw(99) < fill_valid_pct) begin
           pick_beat();
         end
       end
@@ -146,17 +156,17 @@ module tex_tb_l2_model
     int choice;
     int candidates[$];
 
-    if (stray_pct > 0 && $urandom_range(99) < stray_pct) begin
+    if (stray_pct > 0 && draw(99) < stray_pct) begin
       for (int i = 0; i < 32; i++) begin
         if (outstanding[i] && delivered[i] != '0) begin
           candidates.push_back(i);
         end
       end
       if (candidates.size() > 0) begin
-        int id = candidates[$urandom_range(candidates.size() - 1)];
+        int id = candidates[draw(candidates.size() - 1)];
         int b;
         do begin
-          b = $urandom_range(3);
+          b = draw(3);
         end while (!delivered[id][b]);
         shown.id = id;
         shown.beat = 2'(b);
@@ -175,7 +185,7 @@ module tex_tb_l2_model
     if (ready.size() == 0) begin
       return;
     end
-    choice = ready[$urandom_range(ready.size() - 1)];
+    choice = ready[draw(ready.size() - 1)];
     shown = pool[choice];
     pool.delete(choice);
     show(fill_beat(seed, shown.tile, shown.beat));

@@ -299,4 +299,12 @@ package tex_tb_pkg;
     return 20'($rtoi(value * 256.0 + 0.5));
   endfunction
 
+  // xorshift draw from low to high, which repeats in every simulator
+  function automatic int draw_next(ref logic [31:0] state, input int high, input int low = 0);
+    state = state ^ (state << 13);
+    state = state ^ (state >> 17);
+    state = state ^ (state << 5);
+    return low + int'(state % 32'(high - low + 1));
+  endfunction
+
 endpackage
