@@ -100,32 +100,75 @@ module tex_tag_array
 
   // victim pick
   //
-  // groups g and g^4 form the pair that serves quadrant (g - rotation) mod 4, and the
-  // one with (g - rotation) mod 8 below four is tried first. a fixed quadrant per pair
-  // keeps the tag write data off the compare, so only the write enable waits for it.
+  // the quadrant that each group serves is set from registers alone, so the tag write
+  // data never wait for the compare and only the write enable does.
   //
-  // while any tag is empty only empty candidates are taken. a group's candidate is
-  // empty whenever the group holds an empty tag, because its pointer reaches the
-  // empty tags first. a miss whose pair has no empty candidate finds no victim and
-  // is looked up again at its entry's replay, with the pairing moved on by then, so
-  // no tile is evicted while a tag is empty.
+  // while any tag is empty, every miss takes an empty tag or none. a group's candidate
+  // is empty whenever the group holds an empty tag, because its pointer reaches the
+  // empty tags first. the window's valid quadrants, in order, are given the groups with
+  // an empty candidate, in order, so the first valid quadrant always finds one and a
+  // quadrant left without one is looked up again at its entry's replay.
+  //
+  // with every tag valid, groups g and g^4 form the pair that serves quadrant
+  // (g - rotation) mod 4, and the one with (g - rotation) mod 8 below four is tried
+  // first.
   logic [2:0]              rotation;
   logic [TAGS-1:0]         looked_up;
   logic                    filling;
   logic [GROUPS-1:0]       usable;
   logic [GROUPS-1:0][2:0]  group_slot;
   logic [GROUPS-1:0]       take;
+  logic [GROUPS-1:0][1:0]  group_quadrant;
   logic [TAGS-1:0]         write;
+
+  logic [GROUPS-1:0]       empty_group;
+  logic [GROUPS-1:0][2:0]  empty_rank;
+  logic [2:0]              empty_count;
+  logic [3:0][1:0]         quadrant_rank;
+  logic [2:0]              quadrant_count;
+  logic [GROUPS-1:0]       empty_served;
+  logic [GROUPS-1:0][1:0]  empty_quadrant;
+
+  always_comb begin
+    empty_count = '0;
+    for (int g = 0; g < GROUPS; g++) begin
+      empty_group[g] = |(ta_candidate[4*g +: 4] & ~tag_valid[4*g +: 4]);
+      empty_rank[g]  = empty_count;
+      empty_count    = empty_count + 3'(empty_group[g]);
+    end
+
+    quadrant_count = '0;
+    for (int q = 0; q < 4; q++) begin
+      quadrant_rank[q] = quadrant_count[1:0];
+      quadrant_count   = quadrant_count + 3'(quad_valid[q]);
+    end
+
+    for (int g = 0; g < GROUPS; g++) begin
+      empty_served[g]   = empty_group[g] && empty_rank[g] < quadrant_count;
+      empty_quadrant[g] = '0;
+      for (int q = 0; q < 4; q++) begin
+        if (quad_valid[q] && 3'(quadrant_rank[q]) == empty_rank[g]) begin
+          empty_quadrant[g] = 2'(q);
+        end
+      end
+    end
+  end
 
   always_comb begin
     for (int g = 0; g < GROUPS; g++) begin
       usable[g]     = |(ta_candidate[4*g +: 4] & ~allocated[4*g +: 4] & ~held[4*g +: 4] & ~match_any[4*g +: 4] &
-                         ~looked_up[4*g +: 4] & (filling ? ~tag_valid[4*g +: 4] : 4'hf));
+                         ~looked_up[4*g +: 4]);
       group_slot[g] = 3'(g) - rotation;
     end
 
     for (int g = 0; g < GROUPS; g++) begin
-      take[g]         = usable[g] & (~group_slot[g][2] | ~usable[g ^ 4]) & miss[group_slot[g][1:0]];
+      if (filling) begin
+        group_quadrant[g] = empty_quadrant[g];
+        take[g]           = empty_served[g] & miss[empty_quadrant[g]];
+      end else begin
+        group_quadrant[g] = group_slot[g][1:0];
+        take[g]           = usable[g] & (~group_slot[g][2] | ~usable[g ^ 4]) & miss[group_slot[g][1:0]];
+      end
       write[4*g +: 4] = take[g] ? ta_candidate[4*g +: 4] : 4'd0;
     end
   end
@@ -139,12 +182,29 @@ module tex_tag_array
       logic [2:0] first;
       logic [2:0] second;
       logic [2:0] chosen;
+      logic       empty_found;
+      logic [2:0] empty_chosen;
 
-      first           = rotation + 3'(q);
-      second          = first ^ 3'd4;
-      chosen          = usable[first] ? first : second;
-      victim_found[q] = usable[first] | usable[second];
-      victim[q]       = {chosen, encode4(ta_candidate[4*chosen +: 4])};
+      first  = rotation + 3'(q);
+      second = first ^ 3'd4;
+      chosen = usable[first] ? first : second;
+
+      empty_found  = 1'b0;
+      empty_chosen = '0;
+      for (int g = 0; g < GROUPS; g++) begin
+        if (empty_group[g] && empty_rank[g] == 3'(quadrant_rank[q])) begin
+          empty_found  = 1'b1;
+          empty_chosen = 3'(g);
+        end
+      end
+
+      if (filling) begin
+        victim_found[q] = empty_found;
+        victim[q]       = {empty_chosen, encode4(ta_candidate[4*empty_chosen +: 4])};
+      end else begin
+        victim_found[q] = usable[first] | usable[second];
+        victim[q]       = {chosen, encode4(ta_candidate[4*chosen +: 4])};
+      end
     end
   end
 
@@ -189,7 +249,7 @@ module tex_tag_array
     for (int g = 0; g < GROUPS; g++) begin
       for (int j = 0; j < 4; j++) begin
         if (write[4*g + j]) begin
-          tag_address[4*g + j] <= ta_quad_address[group_slot[g][1:0]];
+          tag_address[4*g + j] <= ta_quad_address[group_quadrant[g]];
         end
       end
     end
