@@ -84,7 +84,7 @@
       "+test=registers",
       "+test=status",
       "+test=hazards +also=cache_capacity",
-      "+test=survivors"
+      "+test=survivors +also=stall_capacity"
     ]
   },
   "spec": "doc/interface.rst",

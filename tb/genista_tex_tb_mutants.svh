@@ -317,11 +317,12 @@ task automatic stall_capacity_pattern(int stall, int ready, int phase);
 endtask
 
 // the same stream of 120 quads timed from its first request handshake to its last result, which
-// must take no longer beside three waiting quads than beside none
+// must take no longer beside TRF_DEPTH - 2 waiting quads than beside none
 task automatic stall_capacity_span(int stall, int window);
   descriptor_t desc = make_descriptor(35'h0_0090_0000, 1'b0, 1'b0, 6, 6);
   longint alone = 0;
 
+  find_trf_depth();
   stall_window = window;
   stall_lengths.delete();
   for (int w = 0; w < 2000 / stall_window; w++) begin
@@ -330,7 +331,7 @@ task automatic stall_capacity_span(int stall, int window);
   for (int placement = 0; placement < 16; placement++) begin
     longint span;
 
-    if (placement != 0 && $countones(placement) != 3) begin
+    if (placement != 0 && $countones(placement) != trf_depth - 2) begin
       continue;
     end
     hold_waiting_quads(2, desc, placement);
