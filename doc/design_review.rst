@@ -163,9 +163,15 @@ frozen RTL and fail on a stand-in RTL that carries the matching fault.
        pass two that was not delayed by a miss took pass one from the lane
        register, T2 would blend with T1's results.
      - The lane register is used only when the pass just before in the
-       lanes was the same quad's pass one (entry match). Every other pass
-       two loads its stored results.
-     - bench ``test=hazards`` case 1 (150 trials, 5 in exactly that order)
+       lanes was the same quad's pass one, matched by entry and generation.
+       Every other pass two loads its stored results from the entry that
+       its admission recorded. An entry number with its one generation bit
+       repeats once the entry has changed hands twice, so each such compare
+       is made only while the quad holds the entry.
+     - bench ``test=hazards`` case 1 (150 trials, 5 in exactly that order);
+       bench ``test=review +also=trilinear_reuse`` (trilinear traffic from
+       few slots with a slow L2 and a held result port, in which entries
+       change hands twice while a pass two waits for a fill)
      - passes
    * - R17
      - The descriptor is read in AG1, so a quad waiting in IN, a flushed

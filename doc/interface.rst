@@ -491,8 +491,11 @@ Requests that meet
      - the look-up sees the tile as pending; the quad waits and replays after
        the last beat, so it never reads a partly written tile
    * - up to four misses in one window
-     - each allocates its own victim in the same cycle, round-robin
-   * - no victim free (every tile pending or held)
+     - each allocates its own victim in the same cycle, round-robin; while
+       any of the 32 tags is empty a miss takes only an empty one, so 32
+       distinct tiles since reset or an invalidate stay resident together
+   * - no victim free (every tile that the miss may take is pending or held,
+       or no empty one is among them while a tag is empty)
      - the look-up counts as a miss and allocates nothing; its texels are looked
        up again when the quad replays, and no new quad enters the merge stage
        until then

@@ -183,20 +183,24 @@ that will start within two cycles, or is the job at the head of the queue in
 the cycle in which the staged job starts. A lane read in the same cycle as an
 XB write to the entry still sees the old texels. Each of these jobs holds its
 own result-port credit, so a stall at the result port cannot delay it past the
-new pass's crossbar write, and the result port keeps five quads for that
-reason. The staged job takes its credit once the port has room for one more
-quad. The queue head needs room for two, because it is granted only beside the
-staged job.
+new pass's crossbar write. The staged job takes its credit once the port has
+room for one more quad. The queue head needs room for two, because it is
+granted only beside the staged job.
+
+The result port holds twelve quads: a head register that drives the port and
+a queue of eleven behind it. A quad is assembled in the queue's tail slot and
+moves to the head register when that is free, in the cycle of its second half
+if nothing is ahead of it. Twelve quads let the lanes keep running through a
+result-port stall of twelve cycles.
 
 The other ``TRF_DEPTH`` - 2 entries can hold quads that wait for fills without
-slowing hits while the result port takes every quad. Under periodic stalls at
-the result port, hits beside ``TRF_DEPTH`` - 2 waiting quads come back up to
-8% slower than beside none (bench run ``stall_capacity``, a listed miss).
-After a stall of six cycles or more, both entries that carry hits hold
-finished passes without a credit, and no new pass is admitted until the port
-takes a quad. The lanes then idle two cycles more in each stall window than
-beside no waiting quads, where the spare entries hold queued jobs that cover
-the gap.
+slowing hits. Under periodic stalls at the result port of up to twelve cycles,
+the lanes never wait for a credit, so hits beside ``TRF_DEPTH`` - 2 waiting
+quads come back at the rate of hits beside none. When a longer stall fills
+the result port, both entries that carry hits hold finished passes without a
+credit, no new pass is admitted until the port takes a quad, and the lanes
+idle up to two cycles more after the stall than beside no waiting quads,
+where the spare entries hold queued jobs that cover the gap.
 
 A bilinear or point quad that waits holds one entry, and so does a trilinear
 quad whose pass two waits, because pass one's job runs and frees its entry. A
@@ -216,6 +220,13 @@ starts on the lanes:
   texel read until pass two has loaded them. A pass two admitted in the cycle
   in which its pass one starts therefore finds the results in pass one's
   entry.
+
+Which of the two holds the results is recorded with pass two's entry at its
+admission. An entry is known to the lanes by its number and one generation
+bit, which repeat once the entry has changed hands twice, so each compare of
+a job's partner or stored results is made only while the quad holds that
+entry: a kept pass-one entry is not given away before its pass two has loaded
+the results, and pass two's entry not before its own job.
 
 Pass two's job joins the lane queue only once pass one's job is in it, so the
 lanes always see pass one first. Each lane also keeps its pass-one results in
@@ -237,8 +248,9 @@ own pass one has started with this entry as its target. Its data are harmless,
 because a new occupant's own results come from a pass one that starts after the
 stale write's pass one, and the lanes keep their order.
 
-``TRF_DEPTH`` is a parameter from 3 to 6. It was set from the first full
-synthesis to the depth whose cell count is nearest 52,000 (see runs/).
+``TRF_DEPTH`` is a parameter from 3 to 6 and is set to 4, the depth whose
+synthesized cell count is nearest 52,000: 48,458 cells at depth 3, 51,920 at
+4, 53,961 at 5 and 56,065 at 6, the eight SRAMs included (runs/r33).
 
 Misses, holds and replays
 -------------------------
@@ -254,6 +266,17 @@ that rotates on every look-up. The one-cycle loop then holds only the compare,
 the pick and the tag write, and the tag write data never wait for the
 compare. The cost is that a miss can find no victim in its pair of groups
 while other groups have one; it is then retried when its entry replays.
+
+While any tag is empty, the pairing is not used and only empty tags are
+taken. A group's pointer reaches its empty tags before its valid ones, so its
+candidate is empty whenever the group holds an empty tag. The window's valid
+quadrants, in order, are given the groups with an empty candidate, in group
+order, one group each. The first valid quadrant therefore always finds an
+empty tag, and a quadrant left without one is retried when its entry replays.
+No tile is evicted while a tag is empty, so 32 distinct tiles fit. The
+assignment is made from registers alone (the candidates, the valid bits, a
+registered flag that some tag is empty, and the window's valid quadrants), so
+the tag write data still do not wait for the compare.
 
 A tile that a window hits is read at SA, one cycle after the look-up, and is
 not held. The tag stage keeps the tiles of the previous window out of the
