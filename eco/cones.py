@@ -83,6 +83,10 @@ def main():
                     roots.append((name, pin, instance.connections[pin]))
         elif words[0] in ("equal", "merged"):
             aliases[words[2]] = words[3]
+        elif words[0] == "removed":
+            # a register that the patched synthesis joined to an equal one stays in the database as it is;
+            # the equivalence of the ECO netlist with the patched RTL covers it
+            continue
         elif words[0] == "changed" and words[1] == "output":
             sys.exit("CONES FAIL: output %s changed, and the stage reconnects registers and gates only" % words[2])
         elif words[0] == "changed":

@@ -78,7 +78,9 @@ set trf_gate_spread 0
 set fence_row_keepout 0
 set fence_keepout_rows 4
 set west_halo_strap 0
-set sram_skew_bound {}
+# a macro's clock buffer climbs the branch only while its estimated clock stays within this many ps of
+# the latest register clock, since the macro's clock pin counts in the tree's skew
+set sram_skew_bound 40
 set pin_file {}
 if {[info exists ::env(GRADE)] && $::env(GRADE) ni {"" 1066}} {
   source flow/grade_$::env(GRADE).tcl

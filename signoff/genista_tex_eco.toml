@@ -145,73 +145,71 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 reason = "the invalidate changes the next state of the tag valid bits, the empty-tag flag, the hit and miss counters and the snapshot error flag: the gates of their old next-state logic that drive nothing once the new logic is connected are removed, and the new invalidate flop is added on a leaf of the register clock tree"
 except = [
   # old next-state gates of the tag valid bits and the empty-tag flag
-  "u_cache.u_tag_array._17934_", "u_cache.u_tag_array._17935_", "u_cache.u_tag_array._17945_",
-  "u_cache.u_tag_array._17946_", "u_cache.u_tag_array._18004_", "u_cache.u_tag_array._18016_",
-  "u_cache.u_tag_array._18023_", "u_cache.u_tag_array._18155_", "u_cache.u_tag_array._18162_",
-  "u_cache.u_tag_array._18215_", "u_cache.u_tag_array._18216_", "u_cache.u_tag_array._18217_",
-  "u_cache.u_tag_array._18218_", "u_cache.u_tag_array._18219_", "u_cache.u_tag_array._18220_",
-  "u_cache.u_tag_array._18233_", "u_cache.u_tag_array._18235_", "u_cache.u_tag_array._18236_",
-  "u_cache.u_tag_array._18237_", "u_cache.u_tag_array._18242_", "u_cache.u_tag_array._18261_",
-  "u_cache.u_tag_array._18262_", "u_cache.u_tag_array._18263_", "u_cache.u_tag_array._18280_",
-  "u_cache.u_tag_array._18281_", "u_cache.u_tag_array._18316_", "u_cache.u_tag_array._18317_",
-  "u_cache.u_tag_array._18319_", "u_cache.u_tag_array._18320_", "u_cache.u_tag_array._18322_",
-  "u_cache.u_tag_array._18324_", "u_cache.u_tag_array._18340_", "u_cache.u_tag_array._18341_",
-  "u_cache.u_tag_array._18342_", "u_cache.u_tag_array._18343_", "u_cache.u_tag_array._18344_",
-  "u_cache.u_tag_array._18345_", "u_cache.u_tag_array._18362_", "u_cache.u_tag_array._18363_",
-  "u_cache.u_tag_array._18364_", "u_cache.u_tag_array._18592_", "u_cache.u_tag_array._18593_",
-  "u_cache.u_tag_array._18625_", "u_cache.u_tag_array._18632_", "u_cache.u_tag_array._18633_",
-  "u_cache.u_tag_array._18634_", "u_cache.u_tag_array._18635_", "u_cache.u_tag_array._18872_",
-  "u_cache.u_tag_array._18873_", "u_cache.u_tag_array._18913_", "u_cache.u_tag_array._18920_",
-  "u_cache.u_tag_array._18921_", "u_cache.u_tag_array._18933_", "u_cache.u_tag_array._18934_",
-  "u_cache.u_tag_array._18935_", "u_cache.u_tag_array._18936_", "u_cache.u_tag_array._19184_",
-  "u_cache.u_tag_array._19205_", "u_cache.u_tag_array._19215_", "u_cache.u_tag_array._19216_",
-  "u_cache.u_tag_array._19221_", "u_cache.u_tag_array._19222_", "u_cache.u_tag_array._19223_",
-  "u_cache.u_tag_array._19224_", "u_cache.u_tag_array._19225_", "u_cache.u_tag_array._19283_",
-  "u_cache.u_tag_array._19292_",
+  "u_cache.u_tag_array._19635_", "u_cache.u_tag_array._19636_", "u_cache.u_tag_array._19637_",
+  "u_cache.u_tag_array._19638_", "u_cache.u_tag_array._19639_", "u_cache.u_tag_array._19640_",
+  "u_cache.u_tag_array._19641_", "u_cache.u_tag_array._19642_", "u_cache.u_tag_array._19676_",
+  "u_cache.u_tag_array._19677_", "u_cache.u_tag_array._19678_", "u_cache.u_tag_array._19679_",
+  "u_cache.u_tag_array._19680_", "u_cache.u_tag_array._19681_", "u_cache.u_tag_array._19682_",
+  "u_cache.u_tag_array._19683_", "u_cache.u_tag_array._19719_", "u_cache.u_tag_array._19720_",
+  "u_cache.u_tag_array._19721_", "u_cache.u_tag_array._19722_", "u_cache.u_tag_array._19723_",
+  "u_cache.u_tag_array._19724_", "u_cache.u_tag_array._19725_", "u_cache.u_tag_array._19726_",
+  "u_cache.u_tag_array._19727_", "u_cache.u_tag_array._19728_", "u_cache.u_tag_array._19729_",
+  "u_cache.u_tag_array._19730_", "u_cache.u_tag_array._19731_", "u_cache.u_tag_array._19732_",
+  "u_cache.u_tag_array._19733_", "u_cache.u_tag_array._19734_", "u_cache.u_tag_array._19735_",
+  "u_cache.u_tag_array._19736_", "u_cache.u_tag_array._19737_", "u_cache.u_tag_array._19738_",
+  "u_cache.u_tag_array._19740_", "u_cache.u_tag_array._19826_", "u_cache.u_tag_array._19827_",
+  "u_cache.u_tag_array._19888_", "u_cache.u_tag_array._19889_", "u_cache.u_tag_array._19890_",
+  "u_cache.u_tag_array._19891_", "u_cache.u_tag_array._19892_", "u_cache.u_tag_array._19893_",
+  "u_cache.u_tag_array._19894_", "u_cache.u_tag_array._20752_", "u_cache.u_tag_array._20753_",
+  "u_cache.u_tag_array._20754_", "u_cache.u_tag_array._21079_", "u_cache.u_tag_array._21080_",
+  "u_cache.u_tag_array._21081_", "u_cache.u_tag_array._21082_", "u_cache.u_tag_array._21083_",
+  "u_cache.u_tag_array._21084_", "u_cache.u_tag_array._21085_", "u_cache.u_tag_array._21086_",
+  "u_cache.u_tag_array._21112_", "u_cache.u_tag_array._21167_", "u_cache.u_tag_array._21169_",
+  "u_cache.u_tag_array._21171_", "u_cache.u_tag_array._21173_", "u_cache.u_tag_array._21196_",
+  "u_cache.u_tag_array._21223_", "u_cache.u_tag_array._21224_",
   # old next-state gates of the counters, their gate enables and the snapshot error flag
-  "rebuffer2328", "u_apb.u_registers._1136_", "u_apb.u_registers._1154_",
-  "u_apb.u_registers._1167_", "u_apb.u_registers._1168_", "u_apb.u_registers._1170_",
-  "u_apb.u_registers._1211_", "u_apb.u_registers._1215_", "u_apb.u_registers._1238_",
-  "u_apb.u_registers._1239_", "u_apb.u_registers._1240_", "u_apb.u_registers._1242_",
-  "u_apb.u_registers._1243_", "u_apb.u_registers._1244_", "u_apb.u_registers._1245_",
-  "u_apb.u_registers._1347_", "u_apb.u_registers._1458_", "u_apb.u_registers._1459_",
-  "u_apb.u_registers._1461_", "u_apb.u_registers._1471_", "u_apb.u_registers._1472_",
-  "u_apb.u_registers._1474_", "u_apb.u_registers._1475_", "u_apb.u_registers._1488_",
-  "u_apb.u_registers._1524_", "u_apb.u_registers._1823_", "u_apb.u_registers._1825_",
-  "u_apb.u_registers._1826_", "u_apb.u_registers._1827_", "u_apb.u_registers._1828_",
-  "u_apb.u_registers._1829_", "u_apb.u_registers._1830_", "u_apb.u_registers._1831_",
-  "u_apb.u_registers._1832_", "u_apb.u_registers._1833_", "u_apb.u_registers._1834_",
-  "u_apb.u_registers._1835_", "u_apb.u_registers._1836_", "u_apb.u_registers._1837_",
-  "u_apb.u_registers._1838_", "u_apb.u_registers._1839_", "u_apb.u_registers._1840_",
-  "u_apb.u_registers._1841_", "u_apb.u_registers._1842_", "u_apb.u_registers._1843_",
-  "u_apb.u_registers._1844_", "u_apb.u_registers._1845_", "u_apb.u_registers._1846_",
-  "u_apb.u_registers._1847_", "u_apb.u_registers._1848_", "u_apb.u_registers._1849_",
-  "u_apb.u_registers._1850_", "u_apb.u_registers._1851_", "u_apb.u_registers._1852_",
-  "u_apb.u_registers._1853_", "u_apb.u_registers._1854_", "u_apb.u_registers._1855_",
-  "u_apb.u_registers._1856_", "u_apb.u_registers._1857_", "u_apb.u_registers._1858_",
-  "u_apb.u_registers._1859_", "u_apb.u_registers._1860_", "u_apb.u_registers._1861_",
-  "u_apb.u_registers._1862_", "u_apb.u_registers._1863_", "u_apb.u_registers._1864_",
-  "u_apb.u_registers._1865_", "u_apb.u_registers._1866_", "u_apb.u_registers._1867_",
-  "u_apb.u_registers._1868_", "u_apb.u_registers._1869_", "u_apb.u_registers._1870_",
-  "u_apb.u_registers._1871_", "u_apb.u_registers._1872_", "u_apb.u_registers._1873_",
-  "u_apb.u_registers._1874_", "u_apb.u_registers._1875_", "u_apb.u_registers._1876_",
-  "u_apb.u_registers._1877_", "u_apb.u_registers._1878_", "u_apb.u_registers._1879_",
-  "u_apb.u_registers._1880_", "u_apb.u_registers._1881_", "u_apb.u_registers._1882_",
-  "u_apb.u_registers._1883_", "u_apb.u_registers._1884_", "u_apb.u_registers._1885_",
-  "u_apb.u_registers._1886_", "u_apb.u_registers._1891_", "u_apb.u_registers._1893_",
-  "u_apb.u_registers._1894_", "u_apb.u_registers._1899_", "u_apb.u_registers._1900_",
-  "u_apb.u_registers._1901_", "u_apb.u_registers._1906_", "u_apb.u_registers._1907_",
-  "u_apb.u_registers._1908_", "u_apb.u_registers._1909_", "u_apb.u_registers._1910_",
-  "u_apb.u_registers._1911_", "u_apb.u_registers._1912_", "u_apb.u_registers._1913_",
-  "u_apb.u_registers._1914_", "u_apb.u_registers._1915_", "u_apb.u_registers._1916_",
+  "rebuffer2336", "rebuffer5021", "rebuffer5022", "rebuffer841", "remap9231", "remap9237",
+  "remap9382", "u_apb.u_registers._1115_", "u_apb.u_registers._1117_", "u_apb.u_registers._1122_",
+  "u_apb.u_registers._1133_", "u_apb.u_registers._1134_", "u_apb.u_registers._1135_",
+  "u_apb.u_registers._1136_", "u_apb.u_registers._1139_", "u_apb.u_registers._1146_",
+  "u_apb.u_registers._1147_", "u_apb.u_registers._1190_", "u_apb.u_registers._1299_",
+  "u_apb.u_registers._1336_", "u_apb.u_registers._1418_", "u_apb.u_registers._1593_",
+  "u_apb.u_registers._1663_", "u_apb.u_registers._1665_", "u_apb.u_registers._1666_",
+  "u_apb.u_registers._1667_", "u_apb.u_registers._1668_", "u_apb.u_registers._1669_",
+  "u_apb.u_registers._1670_", "u_apb.u_registers._1671_", "u_apb.u_registers._1672_",
+  "u_apb.u_registers._1673_", "u_apb.u_registers._1674_", "u_apb.u_registers._1675_",
+  "u_apb.u_registers._1676_", "u_apb.u_registers._1677_", "u_apb.u_registers._1678_",
+  "u_apb.u_registers._1679_", "u_apb.u_registers._1680_", "u_apb.u_registers._1681_",
+  "u_apb.u_registers._1682_", "u_apb.u_registers._1683_", "u_apb.u_registers._1684_",
+  "u_apb.u_registers._1742_", "u_apb.u_registers._1762_", "u_apb.u_registers._1764_",
+  "u_apb.u_registers._1768_", "u_apb.u_registers._1769_", "u_apb.u_registers._1773_",
+  "u_apb.u_registers._1774_", "u_apb.u_registers._1775_", "u_apb.u_registers._1776_",
+  "u_apb.u_registers._1777_", "u_apb.u_registers._1797_", "u_apb.u_registers._1798_",
+  "u_apb.u_registers._1799_", "u_apb.u_registers._1800_", "u_apb.u_registers._1801_",
+  "u_apb.u_registers._1802_", "u_apb.u_registers._1803_", "u_apb.u_registers._1804_",
+  "u_apb.u_registers._1805_", "u_apb.u_registers._1806_", "u_apb.u_registers._1807_",
+  "u_apb.u_registers._1808_", "u_apb.u_registers._1811_", "u_apb.u_registers._1812_",
+  "u_apb.u_registers._1813_", "u_apb.u_registers._1814_", "u_apb.u_registers._1815_",
+  "u_apb.u_registers._1816_", "u_apb.u_registers._1817_", "u_apb.u_registers._1818_",
+  "u_apb.u_registers._1819_", "u_apb.u_registers._1823_", "u_apb.u_registers._1824_",
+  "u_apb.u_registers._1825_", "u_apb.u_registers._1826_", "u_apb.u_registers._1842_",
+  "u_apb.u_registers._1843_", "u_apb.u_registers._1844_", "u_apb.u_registers._1845_",
+  "u_apb.u_registers._1846_", "u_apb.u_registers._1847_", "u_apb.u_registers._1848_",
+  "u_apb.u_registers._1849_", "u_apb.u_registers._1850_", "u_apb.u_registers._1851_",
+  "u_apb.u_registers._1852_", "u_apb.u_registers._1853_", "u_apb.u_registers._1854_",
+  "u_apb.u_registers._1855_", "u_apb.u_registers._1856_", "u_apb.u_registers._1857_",
+  "u_apb.u_registers._1861_", "u_apb.u_registers._1862_", "u_apb.u_registers._1863_",
+  "u_apb.u_registers._1864_", "u_apb.u_registers._1865_", "u_apb.u_registers._1866_",
+  "u_apb.u_registers._1867_", "u_apb.u_registers._1868_", "u_apb.u_registers._1869_",
+  "u_apb.u_registers._1870_", "u_apb.u_registers._1871_", "u_apb.u_registers._1872_",
   "u_apb.u_registers.u_hit_gate._03_", "u_apb.u_registers.u_hit_gate._04_",
   "u_apb.u_registers.u_miss_gate._03_", "u_apb.u_registers.u_miss_gate._04_",
   # new flop
   "u_apb.u_registers.invalidate$_SDFF_PP0_",
 ]
 
-# the ECO's own targets: the patch copies 219 cone cells and one flop, and the changed region may
-# take a few repair buffers; it removes exactly the 176 gates left undriven (eco/frozen_except.py
+# the ECO's own targets: the patch copies 216 cone cells and one flop, and the changed region may
+# take a few repair buffers; it removes exactly the 175 gates left undriven (eco/frozen_except.py
 # lists them above); no cell of the release may move, and only the nets of new, removed or
 # reconnected cells are routed again
 [[goal]]
@@ -220,7 +218,7 @@ max = 260
 
 [[goal]]
 figure = "cells_removed"
-max = 176
+max = 175
 
 [[goal]]
 figure = "cells_moved"
