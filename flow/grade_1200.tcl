@@ -6,11 +6,6 @@ set synth_dir build/g1200/synth
 set sdc_file constraints/func_1200.sdc
 set grade_constraints constraints/grade_1200.tcl
 
-# pins
-# the GPU top's floorplan keeps its pins, so the grade places them exactly where release 1.0's
-# floorplan has them rather than where the pin placer would put them for the grade's netlist
-set pin_file flow/release_pins.tcl
-
 # layout changes for the IR drop peak at the register file fence's northeast corner
 # the register file's clock gates are spread along the fence next to the flops that they enable
 set trf_gate_spread 1

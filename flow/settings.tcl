@@ -81,7 +81,10 @@ set west_halo_strap 0
 # a macro's clock buffer climbs the branch only while its estimated clock stays within this many ps of
 # the latest register clock, since the macro's clock pin counts in the tree's skew
 set sram_skew_bound 40
-set pin_file {}
+# the GPU top's floorplan keeps the released pins, so every layout places them exactly where
+# release 1.0's first floorplan has them rather than where the pin placer would put them for
+# the present netlist
+set pin_file flow/release_pins.tcl
 if {[info exists ::env(GRADE)] && $::env(GRADE) ni {"" 1066}} {
   source flow/grade_$::env(GRADE).tcl
 }

@@ -210,8 +210,10 @@ module tex_tag_array
 
   // tag updates
   // the tiles of the previous window are kept one more cycle, so a tile that was just hit
-  // stays resident while its window reads it. the flag of an empty tag is registered to
-  // keep the 32-input AND out of the pick.
+  // stays resident while its window reads it. the flag that some tag is empty follows the
+  // valid bits a cycle late, which keeps the compare and the 32-input AND off its path. in
+  // that cycle a look-up finds either no empty tag or only empty ones (after an invalidate),
+  // so no tile is evicted while a tag is empty.
   logic [TAGS-1:0] tag_valid_next;
 
   assign tag_valid_next = tag_valid | write;
@@ -225,7 +227,7 @@ module tex_tag_array
       rotation  <= '0;
     end else begin
       tag_valid <= tag_valid_next;
-      filling   <= ~&tag_valid_next;
+      filling   <= ~&tag_valid;
       allocated <= write;
       looked_up <= ta_lookup ? match_any : '0;
       if (ta_lookup) begin

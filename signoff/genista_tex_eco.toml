@@ -145,73 +145,63 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 reason = "the invalidate changes the next state of the tag valid bits, the empty-tag flag, the hit and miss counters and the snapshot error flag: the gates of their old next-state logic that drive nothing once the new logic is connected are removed, and the new invalidate flop is added on a leaf of the register clock tree"
 except = [
   # old next-state gates of the tag valid bits and the empty-tag flag
-  "u_cache.u_tag_array._19635_", "u_cache.u_tag_array._19636_", "u_cache.u_tag_array._19637_",
-  "u_cache.u_tag_array._19638_", "u_cache.u_tag_array._19639_", "u_cache.u_tag_array._19640_",
-  "u_cache.u_tag_array._19641_", "u_cache.u_tag_array._19642_", "u_cache.u_tag_array._19676_",
-  "u_cache.u_tag_array._19677_", "u_cache.u_tag_array._19678_", "u_cache.u_tag_array._19679_",
-  "u_cache.u_tag_array._19680_", "u_cache.u_tag_array._19681_", "u_cache.u_tag_array._19682_",
-  "u_cache.u_tag_array._19683_", "u_cache.u_tag_array._19719_", "u_cache.u_tag_array._19720_",
-  "u_cache.u_tag_array._19721_", "u_cache.u_tag_array._19722_", "u_cache.u_tag_array._19723_",
-  "u_cache.u_tag_array._19724_", "u_cache.u_tag_array._19725_", "u_cache.u_tag_array._19726_",
-  "u_cache.u_tag_array._19727_", "u_cache.u_tag_array._19728_", "u_cache.u_tag_array._19729_",
-  "u_cache.u_tag_array._19730_", "u_cache.u_tag_array._19731_", "u_cache.u_tag_array._19732_",
-  "u_cache.u_tag_array._19733_", "u_cache.u_tag_array._19734_", "u_cache.u_tag_array._19735_",
-  "u_cache.u_tag_array._19736_", "u_cache.u_tag_array._19737_", "u_cache.u_tag_array._19738_",
-  "u_cache.u_tag_array._19740_", "u_cache.u_tag_array._19826_", "u_cache.u_tag_array._19827_",
-  "u_cache.u_tag_array._19888_", "u_cache.u_tag_array._19889_", "u_cache.u_tag_array._19890_",
-  "u_cache.u_tag_array._19891_", "u_cache.u_tag_array._19892_", "u_cache.u_tag_array._19893_",
-  "u_cache.u_tag_array._19894_", "u_cache.u_tag_array._20752_", "u_cache.u_tag_array._20753_",
-  "u_cache.u_tag_array._20754_", "u_cache.u_tag_array._21079_", "u_cache.u_tag_array._21080_",
-  "u_cache.u_tag_array._21081_", "u_cache.u_tag_array._21082_", "u_cache.u_tag_array._21083_",
-  "u_cache.u_tag_array._21084_", "u_cache.u_tag_array._21085_", "u_cache.u_tag_array._21086_",
-  "u_cache.u_tag_array._21112_", "u_cache.u_tag_array._21167_", "u_cache.u_tag_array._21169_",
-  "u_cache.u_tag_array._21171_", "u_cache.u_tag_array._21173_", "u_cache.u_tag_array._21196_",
-  "u_cache.u_tag_array._21223_", "u_cache.u_tag_array._21224_",
+  "u_cache.u_tag_array._19309_", "u_cache.u_tag_array._19310_", "u_cache.u_tag_array._19312_",
+  "u_cache.u_tag_array._19343_", "u_cache.u_tag_array._19364_", "u_cache.u_tag_array._19549_",
+  "u_cache.u_tag_array._19550_", "u_cache.u_tag_array._19552_", "u_cache.u_tag_array._19599_",
+  "u_cache.u_tag_array._19613_", "u_cache.u_tag_array._19615_", "u_cache.u_tag_array._19617_",
+  "u_cache.u_tag_array._19619_", "u_cache.u_tag_array._19726_", "u_cache.u_tag_array._19728_",
+  "u_cache.u_tag_array._19730_", "u_cache.u_tag_array._19731_", "u_cache.u_tag_array._20024_",
+  "u_cache.u_tag_array._20026_", "u_cache.u_tag_array._20027_", "u_cache.u_tag_array._20028_",
+  "u_cache.u_tag_array._20069_", "u_cache.u_tag_array._20100_", "u_cache.u_tag_array._20102_",
+  "u_cache.u_tag_array._20104_", "u_cache.u_tag_array._20106_", "u_cache.u_tag_array._20270_",
+  "u_cache.u_tag_array._20380_", "u_cache.u_tag_array._20382_", "u_cache.u_tag_array._20804_",
+  "u_cache.u_tag_array._20861_", "u_cache.u_tag_array._20862_",
   # old next-state gates of the counters, their gate enables and the snapshot error flag
-  "rebuffer2336", "rebuffer5021", "rebuffer5022", "rebuffer841", "remap9231", "remap9237",
-  "remap9382", "u_apb.u_registers._1115_", "u_apb.u_registers._1117_", "u_apb.u_registers._1122_",
-  "u_apb.u_registers._1133_", "u_apb.u_registers._1134_", "u_apb.u_registers._1135_",
-  "u_apb.u_registers._1136_", "u_apb.u_registers._1139_", "u_apb.u_registers._1146_",
-  "u_apb.u_registers._1147_", "u_apb.u_registers._1190_", "u_apb.u_registers._1299_",
-  "u_apb.u_registers._1336_", "u_apb.u_registers._1418_", "u_apb.u_registers._1593_",
-  "u_apb.u_registers._1663_", "u_apb.u_registers._1665_", "u_apb.u_registers._1666_",
-  "u_apb.u_registers._1667_", "u_apb.u_registers._1668_", "u_apb.u_registers._1669_",
-  "u_apb.u_registers._1670_", "u_apb.u_registers._1671_", "u_apb.u_registers._1672_",
-  "u_apb.u_registers._1673_", "u_apb.u_registers._1674_", "u_apb.u_registers._1675_",
-  "u_apb.u_registers._1676_", "u_apb.u_registers._1677_", "u_apb.u_registers._1678_",
-  "u_apb.u_registers._1679_", "u_apb.u_registers._1680_", "u_apb.u_registers._1681_",
-  "u_apb.u_registers._1682_", "u_apb.u_registers._1683_", "u_apb.u_registers._1684_",
-  "u_apb.u_registers._1742_", "u_apb.u_registers._1762_", "u_apb.u_registers._1764_",
-  "u_apb.u_registers._1768_", "u_apb.u_registers._1769_", "u_apb.u_registers._1773_",
-  "u_apb.u_registers._1774_", "u_apb.u_registers._1775_", "u_apb.u_registers._1776_",
-  "u_apb.u_registers._1777_", "u_apb.u_registers._1797_", "u_apb.u_registers._1798_",
-  "u_apb.u_registers._1799_", "u_apb.u_registers._1800_", "u_apb.u_registers._1801_",
-  "u_apb.u_registers._1802_", "u_apb.u_registers._1803_", "u_apb.u_registers._1804_",
-  "u_apb.u_registers._1805_", "u_apb.u_registers._1806_", "u_apb.u_registers._1807_",
-  "u_apb.u_registers._1808_", "u_apb.u_registers._1811_", "u_apb.u_registers._1812_",
+  "rebuffer2208", "rebuffer2209", "u_apb.u_registers._1137_", "u_apb.u_registers._1154_",
+  "u_apb.u_registers._1157_", "u_apb.u_registers._1162_", "u_apb.u_registers._1165_",
+  "u_apb.u_registers._1167_", "u_apb.u_registers._1264_", "u_apb.u_registers._1266_",
+  "u_apb.u_registers._1275_", "u_apb.u_registers._1280_", "u_apb.u_registers._1281_",
+  "u_apb.u_registers._1323_", "u_apb.u_registers._1324_", "u_apb.u_registers._1436_",
+  "u_apb.u_registers._1438_", "u_apb.u_registers._1439_", "u_apb.u_registers._1440_",
+  "u_apb.u_registers._1441_", "u_apb.u_registers._1442_", "u_apb.u_registers._1443_",
+  "u_apb.u_registers._1444_", "u_apb.u_registers._1445_", "u_apb.u_registers._1446_",
+  "u_apb.u_registers._1447_", "u_apb.u_registers._1448_", "u_apb.u_registers._1449_",
+  "u_apb.u_registers._1450_", "u_apb.u_registers._1451_", "u_apb.u_registers._1452_",
+  "u_apb.u_registers._1453_", "u_apb.u_registers._1458_", "u_apb.u_registers._1463_",
+  "u_apb.u_registers._1611_", "u_apb.u_registers._1612_", "u_apb.u_registers._1614_",
+  "u_apb.u_registers._1619_", "u_apb.u_registers._1620_", "u_apb.u_registers._1789_",
+  "u_apb.u_registers._1790_", "u_apb.u_registers._1791_", "u_apb.u_registers._1792_",
+  "u_apb.u_registers._1793_", "u_apb.u_registers._1794_", "u_apb.u_registers._1795_",
+  "u_apb.u_registers._1796_", "u_apb.u_registers._1797_", "u_apb.u_registers._1799_",
+  "u_apb.u_registers._1800_", "u_apb.u_registers._1801_", "u_apb.u_registers._1802_",
+  "u_apb.u_registers._1803_", "u_apb.u_registers._1805_", "u_apb.u_registers._1806_",
+  "u_apb.u_registers._1807_", "u_apb.u_registers._1808_", "u_apb.u_registers._1809_",
+  "u_apb.u_registers._1810_", "u_apb.u_registers._1811_", "u_apb.u_registers._1812_",
   "u_apb.u_registers._1813_", "u_apb.u_registers._1814_", "u_apb.u_registers._1815_",
   "u_apb.u_registers._1816_", "u_apb.u_registers._1817_", "u_apb.u_registers._1818_",
-  "u_apb.u_registers._1819_", "u_apb.u_registers._1823_", "u_apb.u_registers._1824_",
-  "u_apb.u_registers._1825_", "u_apb.u_registers._1826_", "u_apb.u_registers._1842_",
+  "u_apb.u_registers._1819_", "u_apb.u_registers._1820_", "u_apb.u_registers._1821_",
+  "u_apb.u_registers._1822_", "u_apb.u_registers._1823_", "u_apb.u_registers._1824_",
+  "u_apb.u_registers._1825_", "u_apb.u_registers._1826_", "u_apb.u_registers._1827_",
+  "u_apb.u_registers._1828_", "u_apb.u_registers._1829_", "u_apb.u_registers._1830_",
+  "u_apb.u_registers._1831_", "u_apb.u_registers._1832_", "u_apb.u_registers._1833_",
+  "u_apb.u_registers._1834_", "u_apb.u_registers._1835_", "u_apb.u_registers._1836_",
+  "u_apb.u_registers._1837_", "u_apb.u_registers._1838_", "u_apb.u_registers._1839_",
+  "u_apb.u_registers._1840_", "u_apb.u_registers._1841_", "u_apb.u_registers._1842_",
   "u_apb.u_registers._1843_", "u_apb.u_registers._1844_", "u_apb.u_registers._1845_",
   "u_apb.u_registers._1846_", "u_apb.u_registers._1847_", "u_apb.u_registers._1848_",
-  "u_apb.u_registers._1849_", "u_apb.u_registers._1850_", "u_apb.u_registers._1851_",
-  "u_apb.u_registers._1852_", "u_apb.u_registers._1853_", "u_apb.u_registers._1854_",
-  "u_apb.u_registers._1855_", "u_apb.u_registers._1856_", "u_apb.u_registers._1857_",
-  "u_apb.u_registers._1861_", "u_apb.u_registers._1862_", "u_apb.u_registers._1863_",
-  "u_apb.u_registers._1864_", "u_apb.u_registers._1865_", "u_apb.u_registers._1866_",
-  "u_apb.u_registers._1867_", "u_apb.u_registers._1868_", "u_apb.u_registers._1869_",
-  "u_apb.u_registers._1870_", "u_apb.u_registers._1871_", "u_apb.u_registers._1872_",
-  "u_apb.u_registers.u_hit_gate._03_", "u_apb.u_registers.u_hit_gate._04_",
-  "u_apb.u_registers.u_miss_gate._03_", "u_apb.u_registers.u_miss_gate._04_",
+  "u_apb.u_registers._1862_", "u_apb.u_registers.u_hit_gate._03_",
+  "u_apb.u_registers.u_hit_gate._04_", "u_apb.u_registers.u_miss_gate._03_",
+  "u_apb.u_registers.u_miss_gate._04_",
   # new flop
-  "u_apb.u_registers.invalidate$_SDFF_PP0_",
+  "u_apb.u_registers.invalidate$_SDFF_PP0_", "u_front.u_window.stage_in_window[19]$_DFF_P_",
+  "u_front.u_window.stage_in_window[35]$_DFF_P_", "u_front.u_window.stage_in_window[50]$_DFF_P_",
 ]
 
-# the ECO's own targets: the patch copies 216 cone cells and one flop, and the changed region may
-# take a few repair buffers; it removes exactly the 175 gates left undriven (eco/frozen_except.py
-# lists them above); no cell of the release may move, and only the nets of new, removed or
-# reconnected cells are routed again
+# the ECO's own targets: the patch copies the cones of the changed points (176 cells) and the flops
+# that the patched synthesis has and the release has not (four), the changed region may take a few
+# repair buffers, and exactly the gates left undriven are removed (eco/frozen_except.py lists them
+# above); no cell of the release may move, and only the nets of new, removed or reconnected cells
+# are routed again
 [[goal]]
 figure = "cells_added"
 max = 260
