@@ -3,11 +3,11 @@ invalidate leaves every tag valid and later look-ups hit on stale tiles
 --- a/eco/invalidate_rtl.patch
 +++ b/eco/invalidate_rtl.patch
 @@ -163,7 +163,7 @@
-        rotation  <= '0;
-      end else begin
- -      tag_valid <= tag_valid | write;
--+      tag_valid <= (invalidate ? '0 : tag_valid) | write;
-++      tag_valid <= tag_valid | write;
-        allocated <= write;
-        looked_up <= ta_lookup ? match_any : '0;
-        if (ta_lookup) begin
+    logic [TAGS-1:0] tag_valid_next;
+  
+ -  assign tag_valid_next = tag_valid | write;
+-+  assign tag_valid_next = (invalidate ? '0 : tag_valid) | write;
+++  assign tag_valid_next = tag_valid | write;
+  
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
