@@ -188,14 +188,29 @@ outputs, and its sign-off was stopped before its slack check, so whether the
 output misses come from the base layout was not settled. Each failing item
 stands in signoff/pending with its figure and cause.
 
-The grade's sign-off (seven jobs, started beside the ECO's) passed every
-check that had finished when this record was written: lock, size,
-structure, placement, grid, design, frozen 4 of 4, crossings, equiv,
-parasitics, electrical, corners, slack 45 of 45, lvs, macros, power, bench
-16 of 16, coverage, routing, ir, drc, rtl, gatesim 24 of 24 and mutants.
-Its timing audit at SS was still running after an hour, and the checks
-after it (clocks, sdc, constrained, exceptions, faults, goals, record) had
-not reported.
+The grade's sign-off (seven jobs, beside the ECO's) ended::
+
+   SIGNOFF FAIL genista_tex-1200 (not signed off): 29 passed; failed: clocks, record; not applicable: antenna, rebuilt, levels
+
+Setup +35.0 ps at SS, hold +9.0 ps at FF, power 49.6 mW with the SRAMs at
+27.0 mW, IR drop 1.92% and 1.82%, bench 16 of 16, gate simulation 24 of
+24 (the two testbench faults of r30 are gone), faults 13 of 13, frozen 4 of
+4. The clocks check failed on port skew: 8 of 1,435 port registers over the
+41.65 ps bar, the worst ``u_front.u_queue.tail[0]`` at 45.3 ps. The record
+bar failed on the workload window, setup slack and the new power figure.
+Both stand in signoff/pending. The timing audit at SS took 70 minutes
+against 23 for the ECO layout.
+
+A probe of the patched bench in the compiled simulator, built as the
+sign-off builds it, ran ``edges +also=invalidate_traffic`` from random
+starts 1 to 20 at each period on the RTL of a56be79. Start 12 at 0.833 ns
+failed with one wrong colour::
+
+   BENCH FAIL: invalidate_traffic at 24151.4 ns cycle 28959: pixel 0 expected 928e9a85 got ada6b0a0 (tag ae slot 3 filter 2 level 0 lod 84 ...)
+
+The other 39 passed, and so did 20 starts each of the core-reset, hazards
+and trilinear runs. Whether the bench's judgement of rewritten tiles or the
+RTL is at fault was not settled.
 
 What was not run
 ----------------

@@ -373,10 +373,10 @@ means the run did not reach that stage.
      - commit a56be79 (three RTL repairs, ``TRF_DEPTH`` 4)
      - all three layouts rebuilt; ECO sign-off FAIL on slack, equiv, rtl,
        clocks, faults and record (now pending rows); grade sign-off
-       every finished check passed, audit still running; release 1.0's sign-off stopped
-     - -134.0 (ECO), > 0 (grade)
+       FAIL on clocks (port skew) and record; release 1.0's sign-off stopped
+     - -134.0 (ECO), +35.0 (grade)
      - --
-     - +6.7 (ECO, FF), >= 0 (grade)
+     - +6.7 (ECO, FF), +9.0 (grade, FF)
      - 0
      - 0
      - 10,228 placed (ECO)
