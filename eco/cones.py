@@ -31,6 +31,33 @@ def is_buffer(netlist, net):
     return bool(re.match(r"(BUF|HB)", instance.master))
 
 
+def logic_depths(netlist, cells):
+    """gates on the longest path from a register, macro or port to each net"""
+    depths = {}
+    for start in netlist.drivers:
+        stack = [start]
+        while stack:
+            net = stack[-1]
+            if net in depths:
+                stack.pop()
+                continue
+            driver = netlist.drivers.get(net)
+            instance = netlist.instances[driver[0]] if driver else None
+            if instance is None or cells[instance.master].sequential:
+                depths[net] = 0
+                stack.pop()
+                continue
+            inputs = [instance.connections[pin] for pin in cells[instance.master].inputs()
+                      if instance.connections.get(pin) is not None]
+            waiting = [input_net for input_net in inputs if input_net not in depths]
+            if waiting:
+                stack.extend(waiting)
+                continue
+            depths[net] = 1 + max([depths[input_net] for input_net in inputs] or [0])
+            stack.pop()
+    return depths
+
+
 def sweep(graph, literals, folder):
     """literals after SAT sweeping: equal literals are proved equal functions"""
     unswept = os.path.join(folder, "cones.aig")
@@ -67,6 +94,7 @@ def main():
     registers = []
     roots = []
     aliases = {}
+    new_registers = {}
     for line in open(args.changes):
         words = line.split()
         if not words:
@@ -76,11 +104,7 @@ def main():
             cell = cells[master]
             if cell.macro or "D" not in cell.pins:
                 sys.exit("CONES FAIL: new %s %s is not a flop" % (master, name))
-            registers.append((scan_twin(master), name))
-            instance = netlist.instances[name]
-            for pin in cell.inputs():
-                if pin not in cell.clock_pins:
-                    roots.append((name, pin, instance.connections[pin]))
+            new_registers[name] = master
         elif words[0] in ("equal", "merged"):
             aliases[words[2]] = words[3]
         elif words[0] == "removed":
@@ -97,7 +121,13 @@ def main():
         else:
             sys.exit("CONES FAIL: the stage does not handle '%s'" % line.strip())
 
-    # the whole cone, back to registers, macros, clock gates and ports
+    def register_roots(name):
+        cell = cells[new_registers[name]]
+        instance = netlist.instances[name]
+        return [(name, pin, instance.connections[pin]) for pin in cell.inputs() if pin not in cell.clock_pins]
+
+    # the whole cone, back to registers, macros, clock gates and ports, and through the registers
+    # that only the patched synthesis has
     cone = []
     seen = set()
     pending = [net for _, _, net in roots]
@@ -107,6 +137,9 @@ def main():
             continue
         seen.add(net)
         driver = netlist.drivers.get(net)
+        if driver is not None and driver[0] in new_registers:
+            pending.extend(net for _, _, net in register_roots(driver[0]))
+            continue
         if driver is None or cells[netlist.instances[driver[0]].master].sequential:
             continue
         cone.append(net)
@@ -128,11 +161,13 @@ def main():
     for net, literal in zip(candidates, swept[len(cone):]):
         if literal > 1:
             classes.setdefault(literal, []).append(net)
+    depths = logic_depths(database, cells)
     matches = {}
     for net, literal in zip(cone, swept[:len(cone)]):
         if literal in classes:
-            # a net before any buffer is taken, so the cone does not start behind hold buffers
-            members = sorted(classes[literal], key=lambda member: (is_buffer(database, member), member))
+            # the net of the fewest gates from a register or port is taken, so the cone starts
+            # neither behind hold buffers nor at the far end of a buffered reset or enable tree
+            members = sorted(classes[literal], key=lambda member: (depths[member], is_buffer(database, member), member))
             instance, pin = database.drivers[members[0]]
             matches[net] = ("pin", database_name(instance), pin)
 
@@ -140,6 +175,7 @@ def main():
     copied = {}
     joins = {}
     visited = set()
+    added = set()
     pending = [net for _, _, net in roots]
     while pending:
         net = pending.pop()
@@ -159,6 +195,13 @@ def main():
             continue
         instance = netlist.instances[driver[0]]
         cell = cells[instance.master]
+        if instance.name in new_registers and instance.name not in added:
+            # a register of the patched synthesis alone is added once a copied cone reads it
+            added.add(instance.name)
+            registers.append((scan_twin(instance.master), instance.name))
+            register_pins = register_roots(instance.name)
+            roots.extend(register_pins)
+            pending.extend(net for _, _, net in register_pins)
         if cell.sequential:
             joins[net] = ("pin", database_name(aliases.get(instance.name, instance.name)), driver[1])
             continue
@@ -189,6 +232,9 @@ def main():
         lines.append("reconnect %s %s %s" % (database_name(name), pin, spec(net)))
     with open(args.output, "w") as file:
         file.write("\n".join(lines) + "\n")
+
+    for name in sorted(set(new_registers) - added):
+        print("new register %s: no copied cone reads it, so it is not added" % name)
 
     masters = {}
     for name in copied:

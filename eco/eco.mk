@@ -143,6 +143,6 @@ eco_figures: $(ECO_DIR)/figures.txt
 # the sign-off's frozen exceptions must name exactly the gates that this ECO removed and the flops it added;
 # eco/frozen_except.py without --check writes them into the configuration
 eco_frozen_check: $(ECO_DIR)/final.def
-	python3 eco/frozen_except.py --check signoff/genista_tex_eco.toml $(ECO_DIR)/removed_cells.txt $(ECO_DIR)/changes.txt
+	python3 eco/frozen_except.py --check signoff/genista_tex_eco.toml $(ECO_DIR)/removed_cells.txt $(ECO_DIR)/cones.txt
 
 eco_all: eco_gds eco_scan_shift eco_figures eco_frozen_check

@@ -24,14 +24,15 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("config")
     parser.add_argument("removed")
-    parser.add_argument("changes")
+    parser.add_argument("cones")
     parser.add_argument("--check", action="store_true", help="fail if the configuration differs, write nothing")
     args = parser.parse_args()
 
     removed = [line.split()[0] for line in open(args.removed) if line.strip()]
-    new = [line.split()[2] for line in open(args.changes) if line.startswith("new ")]
+    new = [line.split()[2].replace("\\[", "[").replace("\\]", "]") for line in open(args.cones)
+           if line.startswith("register ")]
     if not removed or not new:
-        sys.exit("FROZEN EXCEPT FAIL: no removed cell or no new flop in %s and %s" % (args.removed, args.changes))
+        sys.exit("FROZEN EXCEPT FAIL: no removed cell or no new flop in %s and %s" % (args.removed, args.cones))
 
     groups = [
         ("old next-state gates of the tag valid bits and the empty-tag flag",

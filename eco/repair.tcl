@@ -22,20 +22,34 @@ report_worst_slack -min -digits 1
 
 set before [placement_of_cells]
 
+# cells that the patch added
+set new_cells [dict create]
+set channel [open $eco_dir/cones.txt]
+foreach line [split [read $channel] \n] {
+  set words [split [string trim $line] " "]
+  if {[lindex $words 0] in {cell register}} {
+    dict set new_cells [lindex $words 2] 1
+  }
+}
+close $channel
+
 # repair in the changed region
-# cells that stand are locked, so that only new and resized cells move in legalization, and nets
+# the release's cells are locked, so that only new and resized cells move in legalization, and nets
 # outside the region are held, because the hold repair would otherwise also pad endpoints all over
 # the block that meet hold narrowly and that the change does not reach
 set standing {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $new_cells [$inst getName]]} {
     $inst setPlacementStatus LOCKED
     lappend standing [$inst getName]
   }
 }
+puts "repair: [llength $standing] cells of the release locked, [dict size $new_cells] new cells free"
 set held [hold_outside [changed_nets {patch place}]]
 global_route -start_incremental
-repair_design
+# the new invalidate flop drives gates all over the tag array, and its routed wire came out 15 ps
+# over the slew limit that the placement estimate met, so the estimate gets a margin here
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup
 set hold_margin 5
 repair_timing -hold -hold_margin $hold_margin

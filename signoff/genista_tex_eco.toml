@@ -193,12 +193,12 @@ except = [
   "u_apb.u_registers.u_hit_gate._04_", "u_apb.u_registers.u_miss_gate._03_",
   "u_apb.u_registers.u_miss_gate._04_",
   # new flop
-  "u_apb.u_registers.invalidate$_SDFF_PP0_", "u_front.u_window.stage_in_window[19]$_DFF_P_",
-  "u_front.u_window.stage_in_window[35]$_DFF_P_", "u_front.u_window.stage_in_window[50]$_DFF_P_",
+  "u_apb.u_registers.invalidate$_SDFF_PP0_",
 ]
 
-# the ECO's own targets: the patch copies the cones of the changed points (176 cells) and the flops
-# that the patched synthesis has and the release has not (four), the changed region may take a few
+# the ECO's own targets: the patch copies the cones of the changed points (173 cells) and the one
+# flop that the patched synthesis has and the release has not and that those cones read (three more
+# such flops are read by no changed point and are left out), the changed region may take a few
 # repair buffers, and exactly the gates left undriven are removed (eco/frozen_except.py lists them
 # above); no cell of the release may move, and only the nets of new, removed or reconnected cells
 # are routed again
