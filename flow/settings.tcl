@@ -81,6 +81,10 @@ set west_halo_strap 0
 # a macro's clock buffer climbs the branch only while its estimated clock stays within this many ps of
 # the latest register clock, since the macro's clock pin counts in the tree's skew
 set sram_skew_bound 40
+# a port register whose clock the tree puts further than this share of the period from the mean of
+# the port registers moves to the leaf within this many um whose clock is nearest that mean
+set port_skew_share 0.025
+set port_leaf_reach 30
 # the GPU top's floorplan keeps the released pins, so every layout places them exactly where
 # release 1.0's first floorplan has them rather than where the pin placer would put them for
 # the present netlist
