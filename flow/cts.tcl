@@ -210,116 +210,6 @@ foreach sram $srams {
 }
 estimate_parasitics -placement
 
-# port registers
-# the port budgets count from the mean clock arrival of the registers on port paths, and sign-off
-# holds each of them within 5% of the period of that mean. A port register that the tree clocks
-# further than half that from the mean moves to the nearby ungated leaf whose clock is nearest the
-# mean, since extraction moves a leaf some ps against the placement estimate.
-set period [get_property [get_clocks clk] period]
-set port_bound [expr {$port_skew_share * $period}]
-set port_inputs {}
-foreach port [all_inputs] {
-  if {![regexp {^(clk|rst_n|apb_pclk|apb_presetn|scan_en|test_mode|scan_in.*)$} [get_name $port]]} {
-    lappend port_inputs $port
-  }
-}
-set port_outputs {}
-foreach port [all_outputs] {
-  if {![string match scan_out* [get_name $port]]} {
-    lappend port_outputs $port
-  }
-}
-set port_pins [concat [get_fanout -from $port_inputs -endpoints_only -flat] \
-  [get_fanin -to $port_outputs -startpoints_only -flat]]
-set port_flops [dict create]
-foreach pin $port_pins {
-  if {[get_property $pin is_port]} {
-    continue
-  }
-  set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
-  if {$inst ne "NULL" && [regexp {^(SDFH|DFF)} [[$inst getMaster] getName]]} {
-    dict set port_flops [$inst getName] $inst
-  }
-}
-
-# ungated leaves and the mean clock of their sinks
-proc on_register_tree {net} {
-  while {[set driver [driver_of $net]] ne "" && [string match BUF* [[$driver getMaster] getName]]} {
-    set net [[$driver findITerm A] getNet]
-  }
-  expr {$net eq $::clock_net}
-}
-set leaf_arrival [dict create]
-set leaf_place [dict create]
-foreach leaf $leaf_buffers {
-  set net [[$leaf findITerm Y] getNet]
-  set sinks {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [regexp {^(SDFH|DFF)} [[[$iterm getInst] getMaster] getName]]} {
-      lappend sinks [get_pins [[$iterm getInst] getName]/CLK]
-    }
-  }
-  if {[llength $sinks]} {
-    dict set leaf_arrival [$net getName] [mean_arrival $sinks]
-    dict set leaf_place [$net getName] [center $leaf]
-  }
-}
-
-proc port_skew_outliers {flops bound} {
-  set pins {}
-  set names {}
-  dict for {name inst} $flops {
-    if {[on_register_tree [[$inst findITerm CLK] getNet]]} {
-      lappend pins [get_pins $name/CLK]
-      lappend names $name
-    }
-  }
-  set mean [mean_arrival $pins]
-  set outliers {}
-  foreach pin $pins name $names {
-    set offset [expr {[get_property $pin arrival_max_rise] - $mean}]
-    if {abs($offset) > $bound} {
-      lappend outliers [list $name $offset]
-    }
-  }
-  list $mean $outliers
-}
-
-lassign [port_skew_outliers $port_flops $port_bound] port_mean outliers
-puts [format "port registers: %d, mean clock %.1f ps, %d beyond %.1f ps" [dict size $port_flops] $port_mean \
-  [llength $outliers] $port_bound]
-set moved 0
-foreach outlier $outliers {
-  lassign $outlier name offset
-  set inst [dict get $port_flops $name]
-  set best ""
-  dict for {net arrival} $leaf_arrival {
-    lassign [center $inst] x y
-    lassign [dict get $leaf_place $net] leaf_x leaf_y
-    if {abs($x - $leaf_x) + abs($y - $leaf_y) > $port_leaf_reach * $dbu} {
-      continue
-    }
-    set gap [expr {abs($arrival - $port_mean)}]
-    if {$best eq "" || $gap < [lindex $best 0]} {
-      set best [list $gap $net]
-    }
-  }
-  if {$best eq "" || [lindex $best 0] >= abs($offset)} {
-    puts [format "  %s %+.1f ps: no nearer leaf within %.0f um" $name $offset $port_leaf_reach]
-    continue
-  }
-  set iterm [$inst findITerm CLK]
-  $iterm disconnect
-  $iterm connect [$block findNet [lindex $best 1]]
-  puts [format "  %s %+.1f ps: to leaf %s, %+.1f ps" $name $offset [lindex $best 1] \
-    [expr {[dict get $leaf_arrival [lindex $best 1]] - $port_mean}]]
-  incr moved
-}
-estimate_parasitics -placement
-lassign [port_skew_outliers $port_flops $port_bound] port_mean outliers
-puts [format "port registers: %d moved, mean clock %.1f ps, %d beyond %.1f ps" $moved $port_mean \
-  [llength $outliers] $port_bound]
-
 # apb_pclk delay line
 # shift mode pulses both clocks in phase, and the apb_pclk tree is far shallower than that of clk,
 # so its registers would launch well ahead of the clk registers that they feed and every such path
@@ -478,6 +368,112 @@ foreach buffer [lsort -unique $stale_buffers] {
 puts "scan chains ordered again by leaf, $removed buffers of the old order removed"
 global_connect
 detailed_placement
+
+# port registers
+# the port budgets count from the mean clock arrival of the registers on port paths, the ends of
+# the scan chains among them, and sign-off holds each of them within 5% of the period of that mean.
+# A port register that the tree clocks further than half that from the mean moves to the nearby
+# ungated leaf whose clock is nearest the mean, since extraction moves a leaf some ps against the
+# placement estimate.
+set period [get_property [get_clocks clk] period]
+set port_bound [expr {$port_skew_share * $period}]
+set port_inputs {}
+foreach port [all_inputs] {
+  if {![regexp {^(clk|rst_n|apb_pclk|apb_presetn|scan_en|test_mode)$} [get_name $port]]} {
+    lappend port_inputs $port
+  }
+}
+set port_outputs [all_outputs]
+set port_pins [concat [get_fanout -from $port_inputs -endpoints_only -flat] \
+  [get_fanin -to $port_outputs -startpoints_only -flat]]
+set port_flops [dict create]
+foreach pin $port_pins {
+  if {[get_property $pin is_port]} {
+    continue
+  }
+  set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+  if {$inst ne "NULL" && [regexp {^(SDFH|DFF)} [[$inst getMaster] getName]]} {
+    dict set port_flops [$inst getName] $inst
+  }
+}
+
+# ungated leaves and the mean clock of their sinks
+proc on_register_tree {net} {
+  while {[set driver [driver_of $net]] ne "" && [string match BUF* [[$driver getMaster] getName]]} {
+    set net [[$driver findITerm A] getNet]
+  }
+  expr {$net eq $::clock_net}
+}
+set leaf_arrival [dict create]
+set leaf_place [dict create]
+foreach leaf $leaf_buffers {
+  set net [[$leaf findITerm Y] getNet]
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [regexp {^(SDFH|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+      lappend sinks [get_pins [[$iterm getInst] getName]/CLK]
+    }
+  }
+  if {[llength $sinks]} {
+    dict set leaf_arrival [$net getName] [mean_arrival $sinks]
+    dict set leaf_place [$net getName] [center $leaf]
+  }
+}
+
+proc port_skew_outliers {flops bound} {
+  set pins {}
+  set names {}
+  dict for {name inst} $flops {
+    if {[on_register_tree [[$inst findITerm CLK] getNet]]} {
+      lappend pins [get_pins $name/CLK]
+      lappend names $name
+    }
+  }
+  set mean [mean_arrival $pins]
+  set outliers {}
+  foreach pin $pins name $names {
+    set offset [expr {[get_property $pin arrival_max_rise] - $mean}]
+    if {abs($offset) > $bound} {
+      lappend outliers [list $name $offset]
+    }
+  }
+  list $mean $outliers
+}
+
+lassign [port_skew_outliers $port_flops $port_bound] port_mean outliers
+puts [format "port registers: %d, mean clock %.1f ps, %d beyond %.1f ps" [dict size $port_flops] $port_mean \
+  [llength $outliers] $port_bound]
+set moved 0
+foreach outlier $outliers {
+  lassign $outlier name offset
+  set inst [dict get $port_flops $name]
+  set best ""
+  dict for {net arrival} $leaf_arrival {
+    lassign [center $inst] x y
+    lassign [dict get $leaf_place $net] leaf_x leaf_y
+    if {abs($x - $leaf_x) + abs($y - $leaf_y) > $port_leaf_reach * $dbu} {
+      continue
+    }
+    set gap [expr {abs($arrival - $port_mean)}]
+    if {$best eq "" || $gap < [lindex $best 0]} {
+      set best [list $gap $net]
+    }
+  }
+  if {$best eq "" || [lindex $best 0] >= abs($offset)} {
+    puts [format "  %s %+.1f ps: no nearer leaf within %.0f um" $name $offset $port_leaf_reach]
+    continue
+  }
+  set iterm [$inst findITerm CLK]
+  $iterm disconnect
+  $iterm connect [$block findNet [lindex $best 1]]
+  puts [format "  %s %+.1f ps: to leaf %s, %+.1f ps" $name $offset [lindex $best 1] \
+    [expr {[dict get $leaf_arrival [lindex $best 1]] - $port_mean}]]
+  incr moved
+}
+estimate_parasitics -placement
+lassign [port_skew_outliers $port_flops $port_bound] port_mean outliers
+puts [format "port registers: %d moved, mean clock %.1f ps, %d beyond %.1f ps" $moved $port_mean \
+  [llength $outliers] $port_bound]
 
 # constraints again with the tree in place
 # the port budgets count from the mean arrival of the built tree
