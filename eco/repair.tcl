@@ -50,9 +50,7 @@ global_route -start_incremental
 # the new invalidate flop drives gates all over the tag array, and its routed wire came out 15 ps
 # over the slew limit that the placement estimate met, so the estimate gets a margin here
 repair_design -slew_margin 20 -cap_margin 20
-# the counters' clear joins the core reset near its root, which loads the reset's early nets for
-# paths that the change does not reach, such as the one to sc_req_ready, so the repair keeps a margin
-repair_timing -setup -setup_margin 30
+repair_timing -setup
 set hold_margin 5
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
