@@ -381,3 +381,14 @@ means the run did not reach that stage.
      - 0
      - 10,228 placed (ECO)
      - r33_repairs.rst
+   * - r34
+     - commit 69d288e (the RTL of r33; ECO, flow and bench mends)
+     - all three layouts rebuilt from nothing; ECO sign-off PASS, grade
+       sign-off PASS, release 1.0 sign-off PASS; figures recorded
+     - +41.7 (ECO), +26.5 (grade)
+     - 0.0
+     - +6.7 (ECO, FF), +8.0 (grade, FF)
+     - 0
+     - 0
+     - 10,250 placed (ECO)
+     - r34_eco_and_port_skew.rst
