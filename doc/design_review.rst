@@ -427,10 +427,13 @@ estimates from the kit's Liberty files unless a run is named.
        each of the 714 input bits, whose minimum delay is 0.
      - moderate
      - No change to the tree's structure. The tree builder's skew target
-       stays at 60 ps and the macro clocks are bounded (G12), and the
-       sign-off's clock check judges the port registers at every corner.
-     - sign-off ``clocks`` on the grade
-     - passes, port registers within 26.8 ps of the mean (r27)
+       stays at 60 ps and the macro clocks are bounded (G12). After the
+       tree, a port register (the last flop of each scan chain among them)
+       whose estimated clock lies more than 2.5% of the period from the
+       mean moves to a nearby ungated leaf nearer it. The sign-off's clock
+       check judges the port registers at every corner.
+     - sign-off ``clocks`` on every layout
+     - passes on all three layouts, 0 of 1,435 port registers over (r34); failed on the grade in r33 before the step
    * - G2
      - What the GPU top must meet at 833 ps is not written down. The top's
        share shrinks by 42 ps on shader-core paths and 53 ps on L2 paths,

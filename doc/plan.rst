@@ -358,7 +358,11 @@ reset clears the invalidate register with the rest of the core domain.
 The invalidate came as an ECO on the routed release 1.0. Its RTL change is a
 patch that the build applies to a copy, and the cells it needs are copied into
 the routed database, where the invalidate register joins the nearest ungated
-leaf of the clock tree. It is stitched into one of the shorter scan chains, so
+leaf of the clock tree. Each copied cone starts from the net of the routed
+database that is proved equal and lies fewest gates from a register or port,
+so it reads the core reset near its root and not behind its buffers. A
+register that the patched synthesis keeps and the release's drops is added
+only where a copied cone reads it. It is stitched into one of the shorter scan chains, so
 the eight chains still differ by at most one flop (see the integration notes
 and runs/).
 
@@ -436,6 +440,14 @@ skew adds nothing to the padding for its 50 ps hold time. In ``shift`` both
 clocks are pulsed in phase, and the ``apb_pclk`` tree is far shallower than
 that of ``clk``, so a line of buffers between the ``apb_pclk`` pin and its root
 brings its mean arrival to that of ``clk``.
+
+The port budgets count from the mean clock arrival of the registers on port
+paths, the last flops of the scan chains among them, and each of these must
+lie within 5% of the period of that mean. Once the tree is built and the
+chains are ordered by leaf, a port register whose estimated clock lies more
+than 2.5% of the period from the mean is moved to the ungated leaf within
+30 um whose sinks' mean clock is nearest it. The other half of the bar is
+left for extraction.
 
 Power grid
 ----------
