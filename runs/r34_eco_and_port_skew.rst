@@ -195,6 +195,12 @@ ECO layout and the grade in both modes at both corners (``sc_req_ready``
 +42.8 ps at SS on the ECO layout; the grade's least setup slack at a port
 is +80.4 ps, on the L2 inputs).
 
+``make port_slack`` also passes on the base layout. The hand-off views of
+the ECO layout and of the grade were built again and ``make
+views_readback`` passes on both (largest difference of model against flat
+1.2 ps, at most 10). ``make clock_gating`` gives 86.9% of flops behind a
+clock gate on both.
+
 ``make sync_mtbf`` failed in its metastability fits, as in r32, before it
 timed any layout::
 
