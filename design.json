@@ -83,7 +83,7 @@
       "+test=review +also=trilinear_reuse",
       "+test=registers",
       "+test=status",
-      "+test=hazards +also=cache_capacity",
+      "+test=hazards +also=cache_capacity,cache_replacement",
       "+test=survivors +also=stall_capacity"
     ]
   },

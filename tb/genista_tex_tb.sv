@@ -511,6 +511,7 @@ module genista_tex_tb;
       "hazards":   test_hazards();
       "trilinear_reuse": test_trilinear_reuse();
       "cache_capacity":  test_cache_capacity();
+      "cache_replacement": test_cache_replacement();
       "survivors": begin
         test_survivors();
         test_mutants();

@@ -2247,3 +2247,172 @@ task automatic test_cache_capacity();
   capacity_rounds(1'b0, "point quads inside one tile each");
   capacity_rounds(1'b1, "quads over one, two or four tiles");
 endtask
+
+// every tag replaced in turn once the cache is full
+
+function automatic descriptor_t replacement_texture();
+  return make_descriptor(35'h0_0045_31EC, 1'b0, 1'b0, 10, 10);
+endfunction
+
+// point quads inside tiles x 0 to 7 of four rows from the given one
+function automatic void block_quads(int first_row, ref request_t quads[$]);
+  quads.delete();
+  for (int y = first_row; y < first_row + 4; y++) begin
+    for (int x = 0; x < 8; x++) begin
+      quads.push_back(capacity_quad(0, 0, x, y, 1, 1));
+    end
+  end
+endfunction
+
+function automatic void add_tiles(request_t quads[$], ref logic [34:0] tiles[$]);
+  logic [34:0] quad_tile_list[$];
+  foreach (quads[q]) begin
+    quad_tiles(replacement_texture(), quads[q], quad_tile_list);
+    foreach (quad_tile_list[k]) begin
+      if (!(quad_tile_list[k] inside {tiles})) begin
+        tiles.push_back(quad_tile_list[k]);
+      end
+    end
+  end
+endfunction
+
+task automatic replacement_pass(request_t quads[$], bit spaced, string what, output int requests);
+  int first = requested_ids.size();
+  foreach (quads[q]) begin
+    issue(quads[q]);
+    if (spaced) begin
+      wait_idle();
+    end
+  end
+  wait_idle();
+  requests = requested_ids.size() - first;
+  $display("cache_replacement: %s, %0d tile requests, fill IDs%s", what, requests, id_list(first));
+endtask
+
+// a clean cache whose 32 tags all hold tiles of rows 36 to 39
+task automatic replacement_fill(string what, ref logic [34:0] old_tiles[$]);
+  request_t quads[$];
+  int requests;
+
+  survivor_restart(0, replacement_texture());
+  set_traffic(100, 100, 100, 100, 30, 50, 0);
+  block_quads(36, quads);
+  old_tiles.delete();
+  add_tiles(quads, old_tiles);
+  replacement_pass(quads, 1'b0, {what, ", old tiles"}, requests);
+  if (requests != 32) begin
+    fail($sformatf("%s: %0d tile requests for the 32 old tiles", what, requests));
+  end
+endtask
+
+// new tiles of rows 80 to 83, their quads one at a time or back to back, then passes over them again
+task automatic replacement_spacing(bit spaced, int passes, string what);
+  request_t quads[$];
+  logic [34:0] old_tiles[$];
+  logic [34:0] new_tiles[$];
+  int requests;
+  int again = 0;
+
+  replacement_fill(what, old_tiles);
+  block_quads(80, quads);
+  add_tiles(quads, new_tiles);
+  foreach (new_tiles[k]) begin
+    if (new_tiles[k] inside {old_tiles}) begin
+      fail($sformatf("%s: tile %h is both old and new", what, new_tiles[k]));
+    end
+  end
+
+  replacement_pass(quads, spaced, {what, ", new tiles"}, requests);
+  if (requests != 32) begin
+    fail($sformatf("%s: %0d tile requests for the 32 new tiles", what, requests));
+  end
+
+  for (int pass = 0; pass < passes; pass++) begin
+    replacement_pass(quads, 1'b1, $sformatf("%s, new tiles again %0d", what, pass + 1), requests);
+    again += requests;
+  end
+  if (again != 0) begin
+    fail($sformatf("%s: %0d of the 32 new tiles requested again", what, again));
+  end
+endtask
+
+// a point quad with two pixels in the resident tile and two in the new one, each next to the
+// edge or corner that the tiles share, so the window reads both tiles and nothing else
+function automatic request_t pair_quad(int resident_x, int resident_y, int new_x, int new_y);
+  request_t request = make_quad(0, FILTER_POINT, 0.0, 0.0, 0.0, 0.0);
+  int resident_column = new_x > resident_x ? 7 : new_x < resident_x ? 0 : 3;
+  int resident_row = new_y > resident_y ? 7 : new_y < resident_y ? 0 : 3;
+  int new_column = new_x > resident_x ? 0 : new_x < resident_x ? 7 : 3;
+  int new_row = new_y > resident_y ? 0 : new_y < resident_y ? 7 : 3;
+
+  for (int p = 0; p < 4; p++) begin
+    int x = p < 2 ? 8 * resident_x + resident_column : 8 * new_x + new_column;
+    int y = p < 2 ? 8 * resident_y + resident_row : 8 * new_y + new_row;
+    request.u[p] = to_fixed(real'(x) + 0.5);
+    request.v[p] = to_fixed(real'(y) + 0.5);
+  end
+  return request;
+endfunction
+
+// a chain of 32 new tiles, each brought in by a quad that also reads the tile before it. the
+// moves give the new tile's place in the window in turn: left or up is quadrant 0, right 1,
+// down 2 and down-right 3. a last pass reads each new tile alone.
+task automatic replacement_quadrants(int moves[$][2], int start_x, int start_y, string what);
+  request_t quads[$];
+  request_t checks[$];
+  logic [34:0] old_tiles[$];
+  logic [34:0] new_tiles[$];
+  logic [34:0] quad_tile_list[$];
+  int x = start_x;
+  int y = start_y;
+  int requests;
+
+  replacement_fill(what, old_tiles);
+
+  quads.push_back(capacity_quad(0, 0, x, y, 1, 1));
+  checks.push_back(quads[$]);
+  for (int k = 1; k < 32; k++) begin
+    int next_x = x + moves[(k - 1) % moves.size()][0];
+    int next_y = y + moves[(k - 1) % moves.size()][1];
+    quads.push_back(pair_quad(x, y, next_x, next_y));
+    checks.push_back(capacity_quad(0, 0, next_x, next_y, 1, 1));
+    x = next_x;
+    y = next_y;
+  end
+
+  // the chain itself
+  add_tiles(checks, new_tiles);
+  if (new_tiles.size() != 32) begin
+    fail($sformatf("%s: the chain has %0d distinct tiles, not 32", what, new_tiles.size()));
+  end
+  foreach (quads[q]) begin
+    quad_tiles(replacement_texture(), quads[q], quad_tile_list);
+    if (quad_tile_list.size() != (q == 0 ? 1 : 2)) begin
+      fail($sformatf("%s: quad %0d reads %0d tiles", what, q, quad_tile_list.size()));
+    end
+    foreach (quad_tile_list[k]) begin
+      if (quad_tile_list[k] inside {old_tiles} || !(quad_tile_list[k] inside {new_tiles})) begin
+        fail($sformatf("%s: quad %0d reads tile %h outside the chain", what, q, quad_tile_list[k]));
+      end
+    end
+  end
+
+  replacement_pass(quads, 1'b1, {what, ", new tiles"}, requests);
+  if (requests != 32) begin
+    fail($sformatf("%s: %0d tile requests for the 32 new tiles", what, requests));
+  end
+  replacement_pass(checks, 1'b1, {what, ", new tiles again"}, requests);
+  if (requests != 0) begin
+    fail($sformatf("%s: %0d of the 32 new tiles requested again", what, requests));
+  end
+endtask
+
+task automatic test_cache_replacement();
+  replacement_spacing(1'b1, 1, "new quads one at a time");
+  replacement_spacing(1'b0, 2, "new quads back to back");
+  replacement_quadrants('{'{1, 0}, '{0, 1}, '{1, 1}, '{0, -1}}, 20, 50, "misses in quadrants 1, 2, 3 and 0");
+  replacement_quadrants('{'{1, 1}, '{0, 1}, '{1, 0}, '{0, -1}}, 60, 50, "misses in quadrants 3, 2, 1 and 0");
+  replacement_quadrants('{'{1, 0}, '{0, -1}}, 40, 100, "misses in quadrants 1 and 0");
+  replacement_quadrants('{'{0, 1}, '{-1, 0}}, 80, 50, "misses in quadrants 2 and 0");
+  replacement_quadrants('{'{1, 1}, '{-1, 0}}, 100, 50, "misses in quadrants 3 and 0");
+endtask
