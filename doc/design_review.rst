@@ -69,8 +69,10 @@ it gave; see runs/ for the figures.
      - The one-cycle tag stage does not fit 0.938 ns: compare, miss rank and
        a round-robin search for four victims reach about 1,015 ps at SS.
      - serious
-     - TA registers eight round-robin candidates; TG masks the last cycle's
-       allocations and picks by miss rank; tags use flop enables.
+     - TA registers eight round-robin candidates. TG masks the last cycle's
+       allocations and gives the window's misses, by rank, the groups that
+       follow a pointer moved past every miss, so misses in any quadrant
+       take all 32 tags in turn. Tags use flop enables.
      - placed timing at SS of the tag-stage paths
      - met: setup slack +27.4 ps over all paths in the whole sign-off (r09)
    * - R7

@@ -491,9 +491,13 @@ Requests that meet
      - the look-up sees the tile as pending; the quad waits and replays after
        the last beat, so it never reads a partly written tile
    * - up to four misses in one window
-     - each allocates its own victim in the same cycle, round-robin; while
-       any of the 32 tags is empty a miss takes only an empty one, so 32
-       distinct tiles since reset or an invalidate stay resident together
+     - each allocates its own victim in the same cycle. While any of the 32
+       tags is empty a miss takes only an empty one. Once all are valid,
+       successive misses take the 32 tags round-robin, whatever the
+       quadrant or cycle of each miss, passing over tags that are pending,
+       held or hit by this or the window before. So 32 distinct tiles since
+       reset or an invalidate, or 32 new tiles after the older ones fall out
+       of use, stay resident together
    * - no victim free (every tile that the miss may take is pending or held,
        or no empty one is among them while a tag is empty)
      - the look-up counts as a miss and allocates nothing; its texels are looked

@@ -260,23 +260,28 @@ the look-up, so the next window already sees the tile as pending. A victim is
 a tag that is valid or empty, not pending and held by no TRF entry. The 32
 tags form eight groups of four, each with its own round-robin pointer, and TA
 registers one candidate from each group. The tag stage masks the allocations
-of the cycle before, the held tags and the tags that this window hits, and
-serves each of the window's four tiles from a fixed pair of groups, a pairing
-that rotates on every look-up. The one-cycle loop then holds only the compare,
-the pick and the tag write, and the tag write data never wait for the
-compare. The cost is that a miss can find no victim in its pair of groups
-while other groups have one; it is then retried when its entry replays.
+of the cycle before, the held tags and the tags that this window hits. With
+every tag valid, the window's misses, in quadrant order, take one group each
+from a three-bit group pointer on, and a miss whose group has no usable
+candidate takes the group four further on. The group pointer then moves on by
+the number of misses, so successive misses take the eight groups in turn, and
+with the groups' own pointers all 32 tags, whatever the quadrant or cycle of
+each miss. The one-cycle loop holds the compare, the miss rank, the pick and
+the tag write. The victim IDs for the request queue are formed for each miss
+rank from the candidates and the usable groups, and each quadrant's rank
+selects its ID after the stage register. A miss can find no victim in its two
+groups while other groups have one; it is then retried when its entry
+replays.
 
-While any tag is empty, the pairing is not used and only empty tags are
+While any tag is empty, the group pointer is not used and only empty tags are
 taken. A group's pointer reaches its empty tags before its valid ones, so its
 candidate is empty whenever the group holds an empty tag. The window's valid
 quadrants, in order, are given the groups with an empty candidate, in group
 order, one group each. The first valid quadrant therefore always finds an
 empty tag, and a quadrant left without one is retried when its entry replays.
-No tile is evicted while a tag is empty, so 32 distinct tiles fit. The
+No tile is evicted while a tag is empty, so 32 distinct tiles fit. This
 assignment is made from registers alone (the candidates, the valid bits, a
-registered flag that some tag is empty, and the window's valid quadrants), so
-the tag write data still do not wait for the compare.
+registered flag that some tag is empty, and the window's valid quadrants).
 
 A tile that a window hits is read at SA, one cycle after the look-up, and is
 not held. The tag stage keeps the tiles of the previous window out of the

@@ -1,6 +1,6 @@
 diff -ru a/rtl/genista_tex.sv b/rtl/genista_tex.sv
---- a/rtl/genista_tex.sv	2026-12-22 01:30:19.575008040 +0000
-+++ b/rtl/genista_tex.sv	2026-12-22 01:30:19.577779930 +0000
+--- a/rtl/genista_tex.sv	2026-12-22 19:20:03.841171789 +0000
++++ b/rtl/genista_tex.sv	2026-12-22 19:20:03.847927423 +0000
 @@ -141,6 +141,7 @@
    logic [2:0]        hit_count;
    logic [2:0]        miss_count;
@@ -28,8 +28,8 @@ diff -ru a/rtl/genista_tex.sv b/rtl/genista_tex.sv
  
    // no handshake completes while the core is in reset
 diff -ru a/rtl/tex_apb.sv b/rtl/tex_apb.sv
---- a/rtl/tex_apb.sv	2026-12-22 01:30:19.574040585 +0000
-+++ b/rtl/tex_apb.sv	2026-12-22 01:30:19.577732351 +0000
+--- a/rtl/tex_apb.sv	2026-12-22 19:20:03.841376090 +0000
++++ b/rtl/tex_apb.sv	2026-12-22 19:20:03.846268068 +0000
 @@ -19,7 +19,8 @@
    output descriptor_t [7:0] descriptors,
    input  logic [2:0]        hit_count,
@@ -51,8 +51,8 @@ diff -ru a/rtl/tex_apb.sv b/rtl/tex_apb.sv
  
  endmodule
 diff -ru a/rtl/tex_cache.sv b/rtl/tex_cache.sv
---- a/rtl/tex_cache.sv	2026-12-22 01:30:19.574107060 +0000
-+++ b/rtl/tex_cache.sv	2026-12-22 01:30:19.576751260 +0000
+--- a/rtl/tex_cache.sv	2026-12-22 19:20:03.841467050 +0000
++++ b/rtl/tex_cache.sv	2026-12-22 19:20:03.846454629 +0000
 @@ -25,6 +25,7 @@
    output logic [7:0][63:0]   capture,
    output logic [2:0]         hit_count,
@@ -70,8 +70,8 @@ diff -ru a/rtl/tex_cache.sv b/rtl/tex_cache.sv
      .fill_beat        (fill_beat),
      .query_id         (l2_fill_id),
 diff -ru a/rtl/tex_registers.sv b/rtl/tex_registers.sv
---- a/rtl/tex_registers.sv	2026-12-22 01:30:19.574683612 +0000
-+++ b/rtl/tex_registers.sv	2026-12-22 01:30:19.576820790 +0000
+--- a/rtl/tex_registers.sv	2026-12-22 19:20:03.842323998 +0000
++++ b/rtl/tex_registers.sv	2026-12-22 19:20:03.846568527 +0000
 @@ -16,7 +16,8 @@
    output descriptor_t [7:0] descriptors,
    input  logic [2:0]        hit_count,
@@ -148,8 +148,8 @@ diff -ru a/rtl/tex_registers.sv b/rtl/tex_registers.sv
  
    assign read_data  = snapshot_data;
 diff -ru a/rtl/tex_tag_array.sv b/rtl/tex_tag_array.sv
---- a/rtl/tex_tag_array.sv	2026-12-22 01:30:19.574874520 +0000
-+++ b/rtl/tex_tag_array.sv	2026-12-22 01:30:19.577407812 +0000
+--- a/rtl/tex_tag_array.sv	2026-12-22 19:20:03.842594411 +0000
++++ b/rtl/tex_tag_array.sv	2026-12-22 19:20:03.847497756 +0000
 @@ -20,6 +20,7 @@
    input  logic [7:0][1:0]           ta_macro_word,
    input  logic [TAGS-1:0]           ta_candidate,
@@ -158,7 +158,7 @@ diff -ru a/rtl/tex_tag_array.sv b/rtl/tex_tag_array.sv
  
    input  logic [4:0]                fill_id,
    input  logic [1:0]                fill_beat,
-@@ -216,7 +217,7 @@
+@@ -240,7 +241,7 @@
    // so no tile is evicted while a tag is empty.
    logic [TAGS-1:0] tag_valid_next;
  

@@ -100,18 +100,17 @@ module tex_tag_array
 
   // victim pick
   //
-  // the quadrant that each group serves is set from registers alone, so the tag write
-  // data never wait for the compare and only the write enable does.
-  //
   // while any tag is empty, every miss takes an empty tag or none. a group's candidate
   // is empty whenever the group holds an empty tag, because its pointer reaches the
   // empty tags first. the window's valid quadrants, in order, are given the groups with
   // an empty candidate, in order, so the first valid quadrant always finds one and a
   // quadrant left without one is looked up again at its entry's replay.
   //
-  // with every tag valid, groups g and g^4 form the pair that serves quadrant
-  // (g - rotation) mod 4, and the one with (g - rotation) mod 8 below four is tried
-  // first.
+  // with every tag valid, the window's misses in quadrant order take the groups from
+  // rotation on, one each, and a miss whose group has no usable candidate falls back to
+  // the group four further on. rotation then moves past every miss, so successive misses
+  // walk all eight groups in turn, whatever their quadrant or phase. the miss rank sets
+  // the tag write data select here, one small step behind the compare.
   logic [2:0]              rotation;
   logic [TAGS-1:0]         looked_up;
   logic                    filling;
@@ -120,6 +119,10 @@ module tex_tag_array
   logic [GROUPS-1:0]       take;
   logic [GROUPS-1:0][1:0]  group_quadrant;
   logic [TAGS-1:0]         write;
+
+  logic [3:0][1:0]         miss_rank;
+  logic [2:0]              miss_total;
+  logic [GROUPS-1:0][1:0]  rank_quadrant;
 
   logic [GROUPS-1:0]       empty_group;
   logic [GROUPS-1:0][2:0]  empty_rank;
@@ -154,11 +157,26 @@ module tex_tag_array
     end
   end
 
+  // miss rank
+  always_comb begin
+    miss_total = '0;
+    for (int q = 0; q < 4; q++) begin
+      miss_rank[q] = miss_total[1:0];
+      miss_total   = miss_total + 3'(miss[q]);
+    end
+  end
+
   always_comb begin
     for (int g = 0; g < GROUPS; g++) begin
       usable[g]     = |(ta_candidate[4*g +: 4] & ~allocated[4*g +: 4] & ~held[4*g +: 4] & ~match_any[4*g +: 4] &
                          ~looked_up[4*g +: 4]);
       group_slot[g] = 3'(g) - rotation;
+      rank_quadrant[g] = '0;
+      for (int q = 0; q < 4; q++) begin
+        if (miss[q] && miss_rank[q] == group_slot[g][1:0]) begin
+          rank_quadrant[g] = 2'(q);
+        end
+      end
     end
 
     for (int g = 0; g < GROUPS; g++) begin
@@ -166,44 +184,50 @@ module tex_tag_array
         group_quadrant[g] = empty_quadrant[g];
         take[g]           = empty_served[g] & miss[empty_quadrant[g]];
       end else begin
-        group_quadrant[g] = group_slot[g][1:0];
-        take[g]           = usable[g] & (~group_slot[g][2] | ~usable[g ^ 4]) & miss[group_slot[g][1:0]];
+        group_quadrant[g] = rank_quadrant[g];
+        take[g]           = usable[g] & (~group_slot[g][2] | ~usable[g ^ 4]) & (miss_total > 3'(group_slot[g][1:0]));
       end
       write[4*g +: 4] = take[g] ? ta_candidate[4*g +: 4] : 4'd0;
     end
   end
 
-  // victim per quadrant for the request queue
+  // victims for the request queue
+  // with every tag valid, one victim is found for each miss rank from registers and the
+  // usable groups alone, and the miss rank that picks a quadrant's victim is registered
+  // with them. the select is applied after the stage register, where the queue has time.
   logic [3:0]      victim_found;
   logic [3:0][4:0] victim;
+  logic [3:0][1:0] victim_select;
 
   always_comb begin
-    for (int q = 0; q < 4; q++) begin
+    for (int k = 0; k < 4; k++) begin
       logic [2:0] first;
       logic [2:0] second;
       logic [2:0] chosen;
       logic       empty_found;
       logic [2:0] empty_chosen;
 
-      first  = rotation + 3'(q);
+      first  = rotation + 3'(k);
       second = first ^ 3'd4;
       chosen = usable[first] ? first : second;
 
       empty_found  = 1'b0;
       empty_chosen = '0;
       for (int g = 0; g < GROUPS; g++) begin
-        if (empty_group[g] && empty_rank[g] == 3'(quadrant_rank[q])) begin
+        if (empty_group[g] && empty_rank[g] == 3'(quadrant_rank[k])) begin
           empty_found  = 1'b1;
           empty_chosen = 3'(g);
         end
       end
 
       if (filling) begin
-        victim_found[q] = empty_found;
-        victim[q]       = {empty_chosen, encode4(ta_candidate[4*empty_chosen +: 4])};
+        victim_found[k]  = empty_found;
+        victim[k]        = {empty_chosen, encode4(ta_candidate[4*empty_chosen +: 4])};
+        victim_select[k] = 2'(k);
       end else begin
-        victim_found[q] = usable[first] | usable[second];
-        victim[q]       = {chosen, encode4(ta_candidate[4*chosen +: 4])};
+        victim_found[k]  = usable[first] | usable[second];
+        victim[k]        = {chosen, encode4(ta_candidate[4*chosen +: 4])};
+        victim_select[k] = miss_rank[k];
       end
     end
   end
@@ -230,9 +254,7 @@ module tex_tag_array
       filling   <= ~&tag_valid;
       allocated <= write;
       looked_up <= ta_lookup ? match_any : '0;
-      if (ta_lookup) begin
-        rotation <= rotation + 3'd1;
-      end
+      rotation  <= rotation + miss_total;
     end
   end
 
@@ -271,7 +293,10 @@ module tex_tag_array
       served[t] = |(ta_texel_quad[t] & found_complete);
     end
     hold      = (match_any & pending) | write;
-    no_victim = |(miss & ~victim_found);
+    no_victim = 1'b0;
+    for (int q = 0; q < 4; q++) begin
+      no_victim = no_victim | (miss[q] & ~victim_found[victim_select[q]]);
+    end
   end
 
   // stage register
@@ -294,7 +319,9 @@ module tex_tag_array
     end else begin
       tg_lookup  <= ta_lookup;
       tg_fill    <= ta_fill;
-      push_valid <= miss & victim_found;
+      for (int q = 0; q < 4; q++) begin
+        push_valid[q] <= miss[q] & victim_found[victim_select[q]];
+      end
       hit_count  <= 3'($countones(quad_valid & found_complete));
       miss_count <= 3'($countones(quad_valid & ~found_complete));
     end
@@ -305,6 +332,8 @@ module tex_tag_array
   logic [TAGS-1:0]    tg_hold;
   logic               tg_no_victim;
   logic               tg_round_end;
+  logic [3:0][4:0]    push_victim;
+  logic [3:0][1:0]    push_select;
 
   always_ff @(posedge stage_clk) begin
     tg_entry         <= ta_entry;
@@ -312,7 +341,8 @@ module tex_tag_array
     tg_hold          <= hold;
     tg_no_victim     <= no_victim;
     tg_round_end     <= ta_round_end;
-    push_id          <= victim;
+    push_victim      <= victim;
+    push_select      <= victim_select;
     tg_quad_complete <= found_complete;
     for (int q = 0; q < 4; q++) begin
       tg_slot[q] <= encode32(match[q]);
@@ -323,6 +353,12 @@ module tex_tag_array
     tg_macro_used    <= ta_macro_used;
     tg_macro_quad    <= ta_macro_quad;
     tg_macro_word    <= ta_macro_word;
+  end
+
+  always_comb begin
+    for (int q = 0; q < 4; q++) begin
+      push_id[q] = push_victim[push_select[q]];
+    end
   end
 
   always_comb begin
