@@ -2,6 +2,7 @@
 """Registers, clock gates and outputs whose next state differs between two syntheses."""
 
 import argparse
+import concurrent.futures
 import os
 import re
 import subprocess
@@ -11,6 +12,12 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from logic import Cones, Graph, clock_source, roots  # noqa: E402
 from netlist import read_liberty, read_netlist  # noqa: E402
+
+# points are decided this many at a time
+THREADS = 6
+
+# a cone that reads at most this many inputs goes to the BDD engine ahead of SAT sweeping
+SMALL_SUPPORT = 64
 
 
 def abc(command, budget):
@@ -23,19 +30,47 @@ def abc(command, budget):
     return result.stdout + result.stderr
 
 
+def decide(graph, literal, path):
+    """the verdict on one miter output, from its own cone; an engine without a verdict in its time hands on"""
+    inputs, ands = graph.cone([literal])
+    graph.write_binary(path, [literal], inputs, ands)
+    logs = []
+    verdict = []
+    sweep = ("iprove -C 1000000", 600)
+    bdd = ("collapse -B 20000000; strash; dsat -C 20000", 300)
+    for engine, seconds in [("dsat -C 20000", 60)] + ([bdd, sweep] if len(inputs) <= SMALL_SUPPORT else [sweep, bdd]):
+        try:
+            result = subprocess.run(["yosys-abc", "-c", "read_aiger %s; %s" % (path, engine)], capture_output=True,
+                                    text=True, timeout=seconds, env=dict(os.environ, TMPDIR="/tmp"))
+            log = result.stdout + result.stderr
+        except subprocess.TimeoutExpired:
+            log = "%s: no verdict in %d s\n" % (engine, seconds)
+        logs.append(log)
+        verdict = re.findall(r"^(UNSATISFIABLE|SATISFIABLE|UNDECIDED)", log, re.M)
+        if verdict in (["UNSATISFIABLE"], ["SATISFIABLE"]):
+            break
+    with open(path[:-4] + ".log", "w") as file:
+        file.write("".join(logs))
+    if verdict not in (["UNSATISFIABLE"], ["SATISFIABLE"]):
+        sys.exit("CHANGES FAIL: no engine decided %s, see %s.log" % (path, path[:-4]))
+    return verdict[0]
+
+
 def prove(graph, literals, budget, folder):
     """split literals into those that can be 1 and those proved 0; anything else fails"""
-    # SAT sweeping of one miter of all points shares the proofs of their common logic
+    # SAT sweeping of one miter of all points shares the proofs of their common logic. its calls are
+    # cut short, because arithmetic mapped in two ways stalls it, and the points it leaves are decided
+    # one by one below.
     miter = os.path.join(folder, "miter.aig")
     swept = os.path.join(folder, "swept.aig")
+    if os.path.exists(swept):
+        os.remove(swept)
     graph.write_binary(miter, literals)
-    log = abc("read_aiger %s; &get; &fraig -v; &put; write_aiger %s" % (miter, swept), budget)
+    log = abc("read_aiger %s; &get; &fraig -C 100 -v; &put; write_aiger %s" % (miter, swept), budget)
     open(os.path.join(folder, "sweep.log"), "w").write(log)
     match = re.search(r"Performed \d+ SAT calls: P = \d+\s+D = \d+\s+F = (\d+)", log)
     if not match or not os.path.exists(swept):
         sys.exit("CHANGES FAIL: the SAT sweep did not finish, see %s" % os.path.join(folder, "sweep.log"))
-    if int(match.group(1)):
-        sys.exit("CHANGES FAIL: the SAT sweep left %s calls undecided" % match.group(1))
     with open(swept, "rb") as file:
         header = file.readline().split()
         outputs = [int(file.readline()) for _ in range(int(header[4]))]
@@ -44,14 +79,16 @@ def prove(graph, literals, budget, folder):
 
     # every point that the sweep left open is decided on its own
     open_points = [index for index, literal in enumerate(outputs) if literal != 0]
-    verdicts = []
-    if open_points:
-        log = abc("; ".join("read_aiger %s; cone -O %d; iprove -C 1000000" % (swept, index)
-                            for index in open_points), budget)
-        open(os.path.join(folder, "points.log"), "w").write(log)
-        verdicts = re.findall(r"^(UNSATISFIABLE|SATISFIABLE|UNDECIDED)", log, re.M)
-        if len(verdicts) != len(open_points):
-            sys.exit("CHANGES FAIL: %d verdicts for %d open points" % (len(verdicts), len(open_points)))
+
+    # a short SAT call decides most points. the ones it leaves here are lerps mapped two ways, whose
+    # cones read few inputs, and a global BDD over those inputs collapses such a miter to a constant.
+    # points with wider cones go to SAT sweeping of their cone first.
+    points = os.path.join(folder, "points")
+    os.makedirs(points, exist_ok=True)
+    graph.cone([])
+    with concurrent.futures.ThreadPoolExecutor(THREADS) as pool:
+        verdicts = list(pool.map(lambda index: decide(graph, literals[index], os.path.join(points, "p%05d.aig" % index)),
+                                 open_points))
     if "UNDECIDED" in verdicts:
         sys.exit("CHANGES FAIL: %d points undecided" % verdicts.count("UNDECIDED"))
     differing = {literals[index] for index, verdict in zip(open_points, verdicts) if verdict == "SATISFIABLE"}
