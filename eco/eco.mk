@@ -83,7 +83,7 @@ $(ECO_DIR)/2_place.odb $(ECO_DIR)/touched_place.txt $(ECO_DIR)/scan_chains.txt &
 
 # timing repair in the changed region, functional mode and then shift mode
 $(ECO_DIR)/repair.sums: $(ECO_DIR)/2_place.odb $(ECO_DIR)/touched_patch.txt $(ECO_DIR)/touched_place.txt \
-  $(FLOW_DIR)/final.spef $(ECO_LAYOUT) eco/region.tcl eco/repair.tcl
+  $(FLOW_DIR)/final.spef $(ECO_LAYOUT) eco/region.tcl eco/repair.tcl eco/spef_without.py
 $(ECO_DIR)/3_repair.odb $(ECO_DIR)/touched_repair.txt &: $(ECO_DIR)/repair.sums
 	$(call eco_stage,repair,$(BACKEND_COMMAND),eco/repair.tcl)
 

@@ -11,11 +11,14 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 set block [ord::get_db_block]
 
-# the release's extracted wires, and placement estimates for the new nets, which the release's
-# parasitics do not have and which would otherwise be timed without wires
+# the release's extracted wires, and placement estimates for the nets that the patch made or
+# reconnected. the release's parasitics of a reconnected net leave out the wire to its new loads,
+# which hid 330 ps of slew on the core reset's early net from this repair.
 estimate_parasitics -placement
-read_spef -corner slow $build_dir/final.spef
-read_spef -corner fast $build_dir/final.spef
+exec python3 eco/spef_without.py $build_dir/final.spef $eco_dir/release_unchanged.spef \
+  $eco_dir/touched_patch.txt $eco_dir/touched_place.txt
+read_spef -corner slow $eco_dir/release_unchanged.spef
+read_spef -corner fast $eco_dir/release_unchanged.spef
 report_worst_slack -max -digits 1
 report_tns -max -digits 1
 report_worst_slack -min -digits 1

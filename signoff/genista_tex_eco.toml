@@ -145,53 +145,51 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 reason = "the invalidate changes the next state of the tag valid bits, the empty-tag flag, the hit and miss counters and the snapshot error flag: the gates of their old next-state logic that drive nothing once the new logic is connected are removed, and the new invalidate flop is added on a leaf of the register clock tree"
 except = [
   # old next-state gates of the tag valid bits and the empty-tag flag
-  "u_cache.u_tag_array._19309_", "u_cache.u_tag_array._19310_", "u_cache.u_tag_array._19312_",
-  "u_cache.u_tag_array._19343_", "u_cache.u_tag_array._19364_", "u_cache.u_tag_array._19549_",
-  "u_cache.u_tag_array._19550_", "u_cache.u_tag_array._19552_", "u_cache.u_tag_array._19599_",
-  "u_cache.u_tag_array._19613_", "u_cache.u_tag_array._19615_", "u_cache.u_tag_array._19617_",
-  "u_cache.u_tag_array._19619_", "u_cache.u_tag_array._19726_", "u_cache.u_tag_array._19728_",
-  "u_cache.u_tag_array._19730_", "u_cache.u_tag_array._19731_", "u_cache.u_tag_array._20024_",
-  "u_cache.u_tag_array._20026_", "u_cache.u_tag_array._20027_", "u_cache.u_tag_array._20028_",
-  "u_cache.u_tag_array._20069_", "u_cache.u_tag_array._20100_", "u_cache.u_tag_array._20102_",
-  "u_cache.u_tag_array._20104_", "u_cache.u_tag_array._20106_", "u_cache.u_tag_array._20270_",
-  "u_cache.u_tag_array._20380_", "u_cache.u_tag_array._20382_", "u_cache.u_tag_array._20804_",
-  "u_cache.u_tag_array._20861_", "u_cache.u_tag_array._20862_",
+  "u_cache.u_tag_array._18882_", "u_cache.u_tag_array._18884_", "u_cache.u_tag_array._19332_",
+  "u_cache.u_tag_array._19334_", "u_cache.u_tag_array._19336_", "u_cache.u_tag_array._19337_",
+  "u_cache.u_tag_array._19382_", "u_cache.u_tag_array._19384_", "u_cache.u_tag_array._19385_",
+  "u_cache.u_tag_array._19387_", "u_cache.u_tag_array._19389_", "u_cache.u_tag_array._19391_",
+  "u_cache.u_tag_array._19393_", "u_cache.u_tag_array._19448_", "u_cache.u_tag_array._19456_",
+  "u_cache.u_tag_array._19458_", "u_cache.u_tag_array._19460_", "u_cache.u_tag_array._19462_",
+  "u_cache.u_tag_array._19518_", "u_cache.u_tag_array._19520_", "u_cache.u_tag_array._19522_",
+  "u_cache.u_tag_array._19524_", "u_cache.u_tag_array._19526_", "u_cache.u_tag_array._19528_",
+  "u_cache.u_tag_array._19530_", "u_cache.u_tag_array._19579_", "u_cache.u_tag_array._19581_",
+  "u_cache.u_tag_array._19583_", "u_cache.u_tag_array._19585_", "u_cache.u_tag_array._20522_",
+  "u_cache.u_tag_array._20572_", "u_cache.u_tag_array._20581_",
   # old next-state gates of the counters, their gate enables and the snapshot error flag
-  "rebuffer2208", "rebuffer2209", "u_apb.u_registers._1137_", "u_apb.u_registers._1154_",
-  "u_apb.u_registers._1157_", "u_apb.u_registers._1162_", "u_apb.u_registers._1165_",
-  "u_apb.u_registers._1167_", "u_apb.u_registers._1264_", "u_apb.u_registers._1266_",
-  "u_apb.u_registers._1275_", "u_apb.u_registers._1280_", "u_apb.u_registers._1281_",
-  "u_apb.u_registers._1323_", "u_apb.u_registers._1324_", "u_apb.u_registers._1436_",
-  "u_apb.u_registers._1438_", "u_apb.u_registers._1439_", "u_apb.u_registers._1440_",
-  "u_apb.u_registers._1441_", "u_apb.u_registers._1442_", "u_apb.u_registers._1443_",
-  "u_apb.u_registers._1444_", "u_apb.u_registers._1445_", "u_apb.u_registers._1446_",
-  "u_apb.u_registers._1447_", "u_apb.u_registers._1448_", "u_apb.u_registers._1449_",
-  "u_apb.u_registers._1450_", "u_apb.u_registers._1451_", "u_apb.u_registers._1452_",
-  "u_apb.u_registers._1453_", "u_apb.u_registers._1458_", "u_apb.u_registers._1463_",
-  "u_apb.u_registers._1611_", "u_apb.u_registers._1612_", "u_apb.u_registers._1614_",
-  "u_apb.u_registers._1619_", "u_apb.u_registers._1620_", "u_apb.u_registers._1789_",
-  "u_apb.u_registers._1790_", "u_apb.u_registers._1791_", "u_apb.u_registers._1792_",
-  "u_apb.u_registers._1793_", "u_apb.u_registers._1794_", "u_apb.u_registers._1795_",
-  "u_apb.u_registers._1796_", "u_apb.u_registers._1797_", "u_apb.u_registers._1799_",
-  "u_apb.u_registers._1800_", "u_apb.u_registers._1801_", "u_apb.u_registers._1802_",
-  "u_apb.u_registers._1803_", "u_apb.u_registers._1805_", "u_apb.u_registers._1806_",
-  "u_apb.u_registers._1807_", "u_apb.u_registers._1808_", "u_apb.u_registers._1809_",
-  "u_apb.u_registers._1810_", "u_apb.u_registers._1811_", "u_apb.u_registers._1812_",
-  "u_apb.u_registers._1813_", "u_apb.u_registers._1814_", "u_apb.u_registers._1815_",
-  "u_apb.u_registers._1816_", "u_apb.u_registers._1817_", "u_apb.u_registers._1818_",
-  "u_apb.u_registers._1819_", "u_apb.u_registers._1820_", "u_apb.u_registers._1821_",
-  "u_apb.u_registers._1822_", "u_apb.u_registers._1823_", "u_apb.u_registers._1824_",
-  "u_apb.u_registers._1825_", "u_apb.u_registers._1826_", "u_apb.u_registers._1827_",
-  "u_apb.u_registers._1828_", "u_apb.u_registers._1829_", "u_apb.u_registers._1830_",
-  "u_apb.u_registers._1831_", "u_apb.u_registers._1832_", "u_apb.u_registers._1833_",
-  "u_apb.u_registers._1834_", "u_apb.u_registers._1835_", "u_apb.u_registers._1836_",
-  "u_apb.u_registers._1837_", "u_apb.u_registers._1838_", "u_apb.u_registers._1839_",
-  "u_apb.u_registers._1840_", "u_apb.u_registers._1841_", "u_apb.u_registers._1842_",
-  "u_apb.u_registers._1843_", "u_apb.u_registers._1844_", "u_apb.u_registers._1845_",
-  "u_apb.u_registers._1846_", "u_apb.u_registers._1847_", "u_apb.u_registers._1848_",
-  "u_apb.u_registers._1862_", "u_apb.u_registers.u_hit_gate._03_",
-  "u_apb.u_registers.u_hit_gate._04_", "u_apb.u_registers.u_miss_gate._03_",
-  "u_apb.u_registers.u_miss_gate._04_",
+  "rebuffer2366", "u_apb.u_registers._1150_", "u_apb.u_registers._1182_",
+  "u_apb.u_registers._1186_", "u_apb.u_registers._1242_", "u_apb.u_registers._1453_",
+  "u_apb.u_registers._1460_", "u_apb.u_registers._1482_", "u_apb.u_registers._1492_",
+  "u_apb.u_registers._1499_", "u_apb.u_registers._1513_", "u_apb.u_registers._1518_",
+  "u_apb.u_registers._1520_", "u_apb.u_registers._1537_", "u_apb.u_registers._1538_",
+  "u_apb.u_registers._1833_", "u_apb.u_registers._1835_", "u_apb.u_registers._1836_",
+  "u_apb.u_registers._1837_", "u_apb.u_registers._1838_", "u_apb.u_registers._1840_",
+  "u_apb.u_registers._1841_", "u_apb.u_registers._1842_", "u_apb.u_registers._1843_",
+  "u_apb.u_registers._1844_", "u_apb.u_registers._1845_", "u_apb.u_registers._1846_",
+  "u_apb.u_registers._1847_", "u_apb.u_registers._1848_", "u_apb.u_registers._1849_",
+  "u_apb.u_registers._1850_", "u_apb.u_registers._1851_", "u_apb.u_registers._1852_",
+  "u_apb.u_registers._1853_", "u_apb.u_registers._1854_", "u_apb.u_registers._1855_",
+  "u_apb.u_registers._1856_", "u_apb.u_registers._1857_", "u_apb.u_registers._1858_",
+  "u_apb.u_registers._1859_", "u_apb.u_registers._1860_", "u_apb.u_registers._1861_",
+  "u_apb.u_registers._1862_", "u_apb.u_registers._1863_", "u_apb.u_registers._1864_",
+  "u_apb.u_registers._1865_", "u_apb.u_registers._1866_", "u_apb.u_registers._1867_",
+  "u_apb.u_registers._1868_", "u_apb.u_registers._1869_", "u_apb.u_registers._1870_",
+  "u_apb.u_registers._1871_", "u_apb.u_registers._1872_", "u_apb.u_registers._1873_",
+  "u_apb.u_registers._1874_", "u_apb.u_registers._1875_", "u_apb.u_registers._1876_",
+  "u_apb.u_registers._1877_", "u_apb.u_registers._1878_", "u_apb.u_registers._1879_",
+  "u_apb.u_registers._1880_", "u_apb.u_registers._1881_", "u_apb.u_registers._1882_",
+  "u_apb.u_registers._1883_", "u_apb.u_registers._1884_", "u_apb.u_registers._1885_",
+  "u_apb.u_registers._1886_", "u_apb.u_registers._1887_", "u_apb.u_registers._1888_",
+  "u_apb.u_registers._1892_", "u_apb.u_registers._1894_", "u_apb.u_registers._1895_",
+  "u_apb.u_registers._1896_", "u_apb.u_registers._1897_", "u_apb.u_registers._1898_",
+  "u_apb.u_registers._1899_", "u_apb.u_registers._1900_", "u_apb.u_registers._1901_",
+  "u_apb.u_registers._1902_", "u_apb.u_registers._1903_", "u_apb.u_registers._1904_",
+  "u_apb.u_registers._1905_", "u_apb.u_registers._1906_", "u_apb.u_registers._1907_",
+  "u_apb.u_registers._1908_", "u_apb.u_registers._1909_", "u_apb.u_registers._1912_",
+  "u_apb.u_registers._1913_", "u_apb.u_registers._1914_", "u_apb.u_registers._1915_",
+  "u_apb.u_registers._1916_", "u_apb.u_registers._1917_", "u_apb.u_registers._1918_",
+  "u_apb.u_registers.u_hit_gate._03_", "u_apb.u_registers.u_hit_gate._04_",
+  "u_apb.u_registers.u_miss_gate._03_", "u_apb.u_registers.u_miss_gate._04_",
   # new flop
   "u_apb.u_registers.invalidate$_SDFF_PP0_",
 ]
