@@ -249,8 +249,8 @@ because a new occupant's own results come from a pass one that starts after the
 stale write's pass one, and the lanes keep their order.
 
 ``TRF_DEPTH`` is a parameter from 3 to 6 and is set to 4, the depth whose
-synthesized cell count is nearest 52,000: 49,478 cells at depth 3, 52,177 at
-4, 54,385 at 5 and 57,463 at 6, the eight SRAMs included (runs/r33).
+synthesized cell count is nearest 52,000: 49,720 cells at depth 3, 52,389 at
+4, 54,268 at 5 and 57,751 at 6, the eight SRAMs included (runs/r35).
 
 Misses, holds and replays
 -------------------------
