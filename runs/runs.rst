@@ -392,3 +392,16 @@ means the run did not reach that stage.
      - 0
      - 10,250 placed (ECO)
      - r34_eco_and_port_skew.rst
+   * - r35
+     - commit ee82ff6 (the victim pick by miss rank; ECO changed points and
+       repair mended)
+     - all three layouts rebuilt from nothing; grade sign-off 29 passed,
+       frozen not run (ECO DEF missing at its start), frozen alone PASS;
+       ECO and release 1.0 sign-offs: @@RUNS@@
+     - +66.4 (grade); ECO and base @@RUNSWNS@@
+     - 0.0
+     - +8.0 (grade, FF)
+     - 0
+     - 0
+     - 10,482 placed (grade)
+     - r35_full_cache_victims.rst
