@@ -27,19 +27,19 @@ genista_tex-1200,bench_hit_rate_pct,98.82
 genista_tex-1200,bench_trilinear_cycles_per_quad,4
 genista_tex-1200,bench_workload_from_ns,886.3
 genista_tex-1200,bench_workload_to_ns,4387.3
-genista_tex-1200,cell_area_um2,10306.5
+genista_tex-1200,cell_area_um2,10482.2
 genista_tex-1200,core_area_um2,26056.8
 genista_tex-1200,die_area_um2,27491
 genista_tex-1200,excepted_endpoints,1050
 genista_tex-1200,exceptions,12
-genista_tex-1200,hold_slack_ns,0.007973
+genista_tex-1200,hold_slack_ns,0.007964
 genista_tex-1200,max_delays_ns,0.833
 genista_tex-1200,period_ns,0.833
-genista_tex-1200,power_mw,49.6367
-genista_tex-1200,setup_slack_ns,0.02647
-genista_tex-1200,synth_cells,52648
-genista_tex-1200,timed_endpoints,56238
-genista_tex-1200,wire_length_um,552523
+genista_tex-1200,power_mw,50.3216
+genista_tex-1200,setup_slack_ns,0.066376
+genista_tex-1200,synth_cells,54384
+genista_tex-1200,timed_endpoints,56252
+genista_tex-1200,wire_length_um,537217
 genista_tex-1200,workload_hit_rate_pct,98.82
 genista_tex-eco,bench_bilinear_cycles_per_quad,2
 genista_tex-eco,bench_cycles,7843
