@@ -179,7 +179,9 @@ Run alone on the same layouts afterwards::
 
    PASS  frozen       4 of 4 items passed, 249 s
 
-@@SIGNOFFS@@
+The ECO's run and release 1.0's second run had not ended when this record
+was written. Every check of theirs that had ended passed, and their timing
+reports give the figures below; the rest is not known here.
 
 .. list-table::
    :header-rows: 1
@@ -189,28 +191,28 @@ Run alone on the same layouts afterwards::
      - ECO
      - Grade
    * - setup, func, SS
-     - @@B_SETUP@@
-     - @@E_SETUP@@
+     - +79.4 ps
+     - +69.6 ps
      - +66.4 ps
    * - hold, worst
-     - @@B_HOLD@@
-     - @@E_HOLD@@
+     - +8.9 ps (FF, both modes)
+     - +8.9 ps (FF, both modes)
      - +8.0 ps (shift, FF)
    * - port registers over the bar (func, SS)
-     - @@B_PORT@@
-     - @@E_PORT@@
+     - not ended
+     - not ended
      - 0 of 1,435
    * - power on the workload
-     - @@B_POWER@@
-     - @@E_POWER@@
+     - not read
+     - not read
      - 50.3 mW
    * - IR drop, VDD and VSS
-     - @@B_IR@@
-     - @@E_IR@@
+     - not ended
+     - 1.67%, 1.56%
      - 1.63%, 1.58%
    * - placed cells, cell area
-     - @@B_PLACED@@
-     - @@E_PLACED@@
+     - not read
+     - not read
      - 64,603, 10,482 um2
 
 Own checks

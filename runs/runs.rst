@@ -397,10 +397,10 @@ means the run did not reach that stage.
        repair mended)
      - all three layouts rebuilt from nothing; grade sign-off 29 passed,
        frozen not run (ECO DEF missing at its start), frozen alone PASS;
-       ECO and release 1.0 sign-offs: @@RUNS@@
-     - +66.4 (grade); ECO and base @@RUNSWNS@@
+       ECO and release 1.0 sign-offs not ended at the record, no check failed
+     - +66.4 (grade), +69.6 (ECO), +79.4 (base)
      - 0.0
-     - +8.0 (grade, FF)
+     - +8.0 (grade, FF), +8.9 (ECO and base, FF)
      - 0
      - 0
      - 10,482 placed (grade)
