@@ -179,9 +179,22 @@ Run alone on the same layouts afterwards::
 
    PASS  frozen       4 of 4 items passed, 249 s
 
-The ECO's run and release 1.0's second run had not ended when this record
-was written. Every check of theirs that had ended passed, and their timing
-reports give the figures below; the rest is not known here.
+The ECO's run ended with one check undecided::
+
+   ERROR equiv        5 of 6 items passed, 5399 s
+           error registers: 800 of 13626 registers' next states are undecided: u_datapath.g_lane[0].u_lane.bilinear[0], ... and 795 more
+   SIGNOFF FAIL genista_tex-eco (not signed off): 29 passed; failed: equiv; not applicable: antenna, rebuilt, levels, record
+
+The 800 are the lerps that the release's synthesis and the patched one map
+two ways (``bilinear``, ``high_value``, ``head_high``), the points on which
+the changed-point search stalled too; there each one collapsed to a
+constant 0 under a BDD over its 24 to 58 inputs. That search compares the
+two syntheses, not the routed ECO netlist with the patched one, so it is a
+partial stand-in. The row stands in signoff/pending with a 'tool:' reason.
+In r34 ``equiv`` passed on the ECO layout.
+
+Release 1.0's second run had not ended when this record was written; every
+check of it that had ended passed.
 
 .. list-table::
    :header-rows: 1
@@ -200,19 +213,19 @@ reports give the figures below; the rest is not known here.
      - +8.0 ps (shift, FF)
    * - port registers over the bar (func, SS)
      - not ended
-     - not ended
+     - 0 of 1,433
      - 0 of 1,435
    * - power on the workload
-     - not read
-     - not read
+     - not ended
+     - 44.0 mW
      - 50.3 mW
    * - IR drop, VDD and VSS
-     - not ended
+     - 1.67%, 1.56%
      - 1.67%, 1.56%
      - 1.63%, 1.58%
    * - placed cells, cell area
-     - not read
-     - not read
+     - not ended
+     - 63,292, 10,256 um2
      - 64,603, 10,482 um2
 
 Own checks

@@ -48,17 +48,17 @@ genista_tex-eco,bench_hit_rate_pct,98.82
 genista_tex-eco,bench_trilinear_cycles_per_quad,4
 genista_tex-eco,bench_workload_from_ns,996.3
 genista_tex-eco,bench_workload_to_ns,4926.8
-genista_tex-eco,cell_area_um2,10250
+genista_tex-eco,cell_area_um2,10256.3
 genista_tex-eco,core_area_um2,26056.8
 genista_tex-eco,die_area_um2,27491
 genista_tex-eco,excepted_endpoints,1050
 genista_tex-eco,exceptions,12
-genista_tex-eco,hold_slack_ns,0.006749
+genista_tex-eco,hold_slack_ns,0.008927
 genista_tex-eco,max_delays_ns,0.938
 genista_tex-eco,period_ns,0.938
-genista_tex-eco,power_mw,44.2197
-genista_tex-eco,setup_slack_ns,0.04168
-genista_tex-eco,synth_cells,52321
-genista_tex-eco,timed_endpoints,56226
-genista_tex-eco,wire_length_um,532491
+genista_tex-eco,power_mw,44.0297
+genista_tex-eco,setup_slack_ns,0.069646
+genista_tex-eco,synth_cells,52972
+genista_tex-eco,timed_endpoints,56272
+genista_tex-eco,wire_length_um,524436
 genista_tex-eco,workload_hit_rate_pct,98.82
