@@ -126,7 +126,8 @@ changed points are those of every earlier ECO::
 The run that gave these points used a bound of 40 inputs for the BDD
 first; its SAT sweeps of the 58-input cones were stopped by hand, which
 hands a point on to the BDD as the committed bound of 64 does. The
-committed script was not run again to the end in r35.
+committed script, run again to its end on the same netlists (62 minutes
+beside two sign-offs), wrote the same changes.txt, byte for byte.
 
 Repair. The tag valid bits' clear joined the core reset's early net after
 its bypass gate, and the repair timed that net with the release's
@@ -261,7 +262,6 @@ Not run or not met
   passes; the cause was not worked.
 * ``make sync_mtbf``, ``make views``, ``make views_readback`` and
   ``--release`` were not run on the r35 layouts.
-* The committed eco/changes.py was not run again to its end (see ECO).
 * The sign-off's mutants check passes and names surviving mutants that no
   bench case answers yet (``stored_needed[4]`` stuck at 1, the partner
   compare of ``results_ready``, ``head_granted``, ``bind_valid`` in
