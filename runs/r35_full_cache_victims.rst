@@ -194,8 +194,9 @@ two syntheses, not the routed ECO netlist with the patched one, so it is a
 partial stand-in. The row stands in signoff/pending with a 'tool:' reason.
 In r34 ``equiv`` passed on the ECO layout.
 
-Release 1.0's second run had not ended when this record was written; every
-check of it that had ended passed.
+Release 1.0's second run::
+
+   SIGNOFF PASS genista_tex: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
 
 .. list-table::
    :header-rows: 1
@@ -213,11 +214,11 @@ check of it that had ended passed.
      - +8.9 ps (FF, both modes)
      - +8.0 ps (shift, FF)
    * - port registers over the bar (func, SS)
-     - not ended
+     - 0 of 1,433
      - 0 of 1,433
      - 0 of 1,435
    * - power on the workload
-     - not ended
+     - 44.0 mW
      - 44.0 mW
      - 50.3 mW
    * - IR drop, VDD and VSS
@@ -225,7 +226,7 @@ check of it that had ended passed.
      - 1.67%, 1.56%
      - 1.63%, 1.58%
    * - placed cells, cell area
-     - not ended
+     - 63,263, 10,253 um2
      - 63,292, 10,256 um2
      - 64,603, 10,482 um2
 

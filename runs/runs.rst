@@ -398,7 +398,7 @@ means the run did not reach that stage.
      - all three layouts rebuilt from nothing; grade sign-off 29 passed,
        frozen not run (ECO DEF missing at its start), frozen alone PASS;
        ECO sign-off 29 passed, equiv undecided on 800 lerp registers (tool
-       row); release 1.0's second sign-off not ended at the record
+       row); release 1.0's second sign-off PASS
      - +66.4 (grade), +69.6 (ECO), +79.4 (base)
      - 0.0
      - +8.0 (grade, FF), +8.9 (ECO and base, FF)

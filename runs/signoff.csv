@@ -6,19 +6,19 @@ genista_tex,bench_hit_rate_pct,98.82
 genista_tex,bench_trilinear_cycles_per_quad,4
 genista_tex,bench_workload_from_ns,996.3
 genista_tex,bench_workload_to_ns,4926.8
-genista_tex,cell_area_um2,10246.5
+genista_tex,cell_area_um2,10253.1
 genista_tex,core_area_um2,26056.8
 genista_tex,die_area_um2,27491
 genista_tex,excepted_endpoints,1046
 genista_tex,exceptions,12
-genista_tex,hold_slack_ns,0.006749
+genista_tex,hold_slack_ns,0.008934
 genista_tex,max_delays_ns,0.938
 genista_tex,period_ns,0.938
-genista_tex,power_mw,44.215
-genista_tex,setup_slack_ns,0.079224
-genista_tex,synth_cells,52169
-genista_tex,timed_endpoints,56222
-genista_tex,wire_length_um,530777
+genista_tex,power_mw,44.0265
+genista_tex,setup_slack_ns,0.07938
+genista_tex,synth_cells,52381
+genista_tex,timed_endpoints,56268
+genista_tex,wire_length_um,522717
 genista_tex,workload_hit_rate_pct,98.82
 genista_tex-1200,bench_bilinear_cycles_per_quad,2
 genista_tex-1200,bench_cycles,7863
