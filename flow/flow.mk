@@ -108,10 +108,12 @@ $(FLOW_DIR)/genista_tex.png: $(FLOW_DIR)/picture.sums
 picture: $(FLOW_DIR)/genista_tex.png
 
 # continuous integration through global placement
+# global placement's coordinates are rounded when written, so fenced cells on the fence's edge may
+# stand up to 5 nm over it; the legal placement is held to the fence exactly (target place)
 ci-flow: $(FLOW_DIR)/2_global_place.odb
 	$(call run_stage,ci_checks,flow/ci_checks.tcl)
 	@grep "CI FLOW" $(FLOW_DIR)/ci_checks.log
-	python3 scripts/check_floorplan.py $(FLOW_DIR)/2_global_place.def
+	python3 scripts/check_floorplan.py --tolerance 0.005 $(FLOW_DIR)/2_global_place.def
 
 # floorplan check on its own cases
 floorplan-cases:
@@ -121,6 +123,9 @@ floorplan-cases:
 	    echo "check_floorplan passed $$case.def, which breaks the floorplan"; exit 1; \
 	  fi; \
 	done
+	@if python3 scripts/check_floorplan.py --tolerance 0.005 tests/cases/floorplan/trf_edge.def; then \
+	  echo "check_floorplan passed trf_edge.def, whose register stands 10 nm over the fence"; exit 1; \
+	fi
 
 # the pins that the 1200 MHz grade takes, against release 1.0's floorplan
 release_pins_check: build/flow/1_floorplan.def

@@ -10,6 +10,9 @@ UTILIZATION_TOLERANCE = 1.5
 ASPECT_TOLERANCE = 0.01
 TOP_SIGNAL_LAYER = 7
 CLOCK_CORNER_SHARE = 0.05
+# the most that --tolerance may allow: a fenced cell of global placement may stand a few database units
+# over the fence's edge, since the placer's coordinates are rounded when the DEF is written
+MAX_TOLERANCE = 0.005
 
 SETTINGS = ["target_utilization", "aspect_ratio", "sram_master", "sram_halo",
             "trf_instance", "signal_layers", "clock_layers", "cell_lefs", "sram_lef"]
@@ -60,7 +63,7 @@ def layer_number(name):
     return int(match.group(1)) if match else 0
 
 
-def check(def_path, settings_path):
+def check(def_path, settings_path, tolerance=0.0):
     settings = read_settings(settings_path)
     sizes = read_lef_sizes(settings["cell_lefs"].split() + [settings["sram_lef"]])
     text = open(def_path).read()
@@ -183,7 +186,8 @@ def check(def_path, settings_path):
             continue
         x, y, orient = item["place"]
         width, height = sizes[item["master"]]
-        if not any(box[0] <= x and x + width <= box[2] and box[1] <= y and y + height <= box[3] for box in region[0]):
+        if not any(box[0] - tolerance <= x and x + width <= box[2] + tolerance
+                   and box[1] - tolerance <= y and y + height <= box[3] + tolerance for box in region[0]):
             failures.append(f"region: {item['name']} at ({x:.2f}, {y:.2f}) lies outside {item['region']}")
 
     return failures, utilization, aspect
@@ -193,8 +197,13 @@ def main():
     parser = argparse.ArgumentParser(description="Hold a placed DEF and the flow's settings to the floorplan targets.")
     parser.add_argument("def_file")
     parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--tolerance", type=float, default=0.0,
+                        help="um that a fenced cell may stand over its fence's edge; for global placement only, "
+                             "whose continuous coordinates are rounded to the database unit when written")
     args = parser.parse_args()
-    failures, utilization, aspect = check(args.def_file, args.settings)
+    if not 0.0 <= args.tolerance <= MAX_TOLERANCE:
+        parser.error(f"--tolerance must lie between 0 and {MAX_TOLERANCE} um")
+    failures, utilization, aspect = check(args.def_file, args.settings, args.tolerance)
     for failure in failures:
         print(f"FAIL {failure}")
     if failures:

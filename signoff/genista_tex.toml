@@ -81,6 +81,12 @@ command = "python3 scripts/check_floorplan.py tests/cases/floorplan/good.def"
 says = "lies outside trf"
 
 [[fault]]
+name = "floorplan_trf_edge"
+build = "cp tests/cases/floorplan/trf_edge.def tests/cases/floorplan/good.def"
+command = "python3 scripts/check_floorplan.py --tolerance 0.005 tests/cases/floorplan/good.def"
+says = "lies outside trf"
+
+[[fault]]
 name = "cells_slvt_share"
 build = "cp tests/cases/cells/slvt_heavy.def tests/cases/cells/good.def"
 command = "python3 scripts/check_cells.py tests/cases/cells/good.def"
