@@ -1,11 +1,8 @@
 source flow/settings.tcl
 
-# trial builds may set another source folder, output folder, TRF depth or effort; a synthesis of changed
-# RTL that a layout of the earlier RTL takes by ECO names that synthesis's choices.txt as like, so that
-# operators that the change leaves alone are built as they were
+# trial builds may set another source folder, output folder, TRF depth or effort
 set rtl_dir rtl
 set trf_depth {}
-set like {}
 foreach {name value} $argv {
   set $name $value
 }
@@ -52,16 +49,10 @@ read_sdc -read_dir /opt/signoff $sdc_file
 set_dont_touch [get_cells -hierarchical -filter "ref_name == ICGx1_ASAP7_75t_SL"]
 
 # inner stages guide the equivalence proof and leave the netlist as it is
-set like_args {}
-if {$like ne {}} {
-  lappend like_args -like $like
-}
-synthesize -effort $synth_effort -stages $synth_dir/stages {*}$like_args
+synthesize -effort $synth_effort -stages $synth_dir/stages
 
 file mkdir $synth_dir
 report_results > $synth_dir/results.txt
-# how each operator was built, for a later synthesis of changed RTL
-report_choices > $synth_dir/choices.txt
 report_cell_usage > $synth_dir/cell_usage.txt
 report_checks -path_count 20 > $synth_dir/paths.txt
 write_netlist -flat -paths $synth_dir/$design.v
