@@ -406,3 +406,17 @@ means the run did not reach that stage.
      - 0
      - 10,482 placed (grade)
      - r35_full_cache_victims.rst
+   * - r36
+     - commit 17fa228 (the RTL of r35; CI's fence check at global placement
+       mended)
+     - the r35 layouts signed off again: grade sign-off PASS; ECO sign-off
+       OPEN, equiv undecided on the same 800 lerp registers (tool row);
+       every layout rebuilt byte for byte; views read back on the ECO
+       layout and the grade
+     - +66.4 (grade), +69.6 (ECO)
+     - 0.0
+     - +8.0 (grade, FF), +8.9 (ECO, FF)
+     - 0
+     - 0
+     - 10,482 placed (grade)
+     - r36_signoff_again.rst
