@@ -73,6 +73,18 @@ hold +8.0 ps (shift, FF), 50.3 mW; ECO setup +69.6 ps, hold +8.9 ps (FF),
 44.0 mW. Release 1.0's base layout keeps its r35 run, SIGNOFF PASS
 genista_tex, 29 checks passed.
 
+Release bars
+------------
+
+At commit fa697d1, release 1.0's base layout and the grade were run with
+``--release`` side by side, seven jobs each, without ``--record``. The
+grade's run was killed when memory ran out, ten minutes in. The base's ran
+whole::
+
+   PASS  faults       11 of 11 items passed, 218 s
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS genista_tex: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
 Rebuild and hand-off views
 --------------------------
 
@@ -106,5 +118,8 @@ Not run or not met
 
 * The ECO configuration has no SIGNOFF PASS: ``equiv`` stays open under
   its tool row.
-* ``make signoff`` was not run as one target, and ``--release`` was not
-  run. ``make sync_mtbf`` was not run (its fits fail as before).
+* ``make signoff`` was not run as one target. ``make sync_mtbf`` was not
+  run (its fits fail as before).
+* The grade's run with ``--release`` was killed by the kernel when memory
+  ran out (exit 137, after ``frozen``), beside the base's; it was not run
+  again. The ECO cannot pass ``--release`` while its tool row is open.
