@@ -78,7 +78,7 @@ Release bars
 
 At commit fa697d1, release 1.0's base layout and the grade were run with
 ``--release`` side by side, seven jobs each, without ``--record``. The
-grade's run was killed when memory ran out, ten minutes in. The base's ran
+grade's run was killed when memory ran out, after its frozen check. The base's ran
 whole::
 
    PASS  faults       11 of 11 items passed, 218 s
